@@ -1,0 +1,63 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, twice: once before
+any design work (DR1 to DR8) and once more by reading the plan and the
+requirements (SR1 to SR6). Each row gives the failing case, its severity,
+the fix now in the specification, and the test or run that covers it. The
+bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+=====  ====================================================================  ========  ==================================================================  ==============================
+ID     Failing case                                                          Severity  Fix                                                                 Covered by
+=====  ====================================================================  ========  ==================================================================  ==============================
+DR1    Six descriptors written and five taken, then a core reset alone:      serious   Each reset reaches the other domain through a synchronizer, and     bench ``core_reset``,
+       the read pointer returns to 0 and the core sees six entries in a                both queue pointers are held at zero while either reset or its      ``ring_reset``
+       four-entry queue. A ring reset alone shows three stale entries.                 copy is asserted. The ring drops frames during a core reset, and
+                                                                                       the sequencer takes no descriptor during a ring reset.
+DR2    ``rst_n`` falls 100 ps after an edge with ``fill_valid`` and          serious   ``fill_ready``, ``drain_valid``, ``done`` and ``ring_out_frame``    bench ``core_reset``,
+       ``fill_ready`` high. A synchronously reset ``fill_ready`` lets the              are their register ANDed with the inverse of the domain's reset     ``ring_reset``
+       buffer count a beat that the block then drops.                                  synchronizer output, which follows the pin at once.
+DR3    PE column gates are shut during reset, so the valid bits behind       serious   Every clock gate's enable is ORed with its domain's synchronized    signoff ``gatesim`` from
+       them keep their power-up value, and PE(2,5) sends a result ahead of             reset.                                                              random starts and all ones,
+       vector 0.                                                                                                                                           four-state simulation
+DR4    A 26-byte descriptor a pass on a ring shared by 16 cores keeps each   serious   A descriptor describes a layer as a chain of passes with a base     bench ``workload``
+       array 15% busy.                                                                 step for each generator. A broadcast hop value loads all 16
+                                                                                       queues at once, and ``done`` pulses once a descriptor.
+DR5    A fixed de-skew of 7 - k brings the east half of a split pass four    minor     The de-skew is 3 - (k mod 4) in split mode.                         bench ``split``
+       cycles early, so the partial-sum add mixes the two halves.
+DR6    A chain of two 256-vector passes waits about 225 cycles for the       minor     None in the hardware: two single-port banks and a 128-bit drain     bench ``workload``, which
+       drain port between chains, about 20.5 MACs a cycle.                             port against 256 bits a cycle of results bound the rate. The        reports the rate
+                                                                                       specification gives the sustained rate for each chain length.
+DR7    The transposer cannot send a block before its eighth row, so a        minor     The drain path is budgeted at 12 cycles, about 291 cycles in all.   bench ``ws``
+       transposing 256-vector pass ends near cycle 292, not 287.                       No register stage may be added without a new budget.                (``ws_pass_cycles``)
+DR8    A 50 ps SRAM clock advance at SS is about 29 ps at FF, which misses   minor     The advance is specified at FF, at least 40 ps there.               signoff hold at FF, clock
+       the macros' 50 ps hold by about 4 ps after derate.                                                                                                  tree run record
+=====  ====================================================================  ========  ==================================================================  ==============================
+
+Second review
+-------------
+
+=====  ====================================================================  ========  ====================================================================  ==============================
+ID     Failing case                                                          Severity  Fix                                                                   Covered by
+=====  ====================================================================  ========  ====================================================================  ==============================
+SR1    A pass reads activation bank 0 while a fill beat for the same bank    serious   Array reads have priority. An accepted beat waits in a four-beat      bench ``ports``
+       is accepted, so the single-port bank sees a read and a write in one             buffer until its banks are free, and ``fill_ready`` falls while
+       cycle and one is lost.                                                          the buffer is full. The order of a fill and a read of one word is
+                                                                                       free, and the interface document says so.
+SR2    A transposing chain of two passes adds ``P1[k][v]`` to ``P2[v][k]``.  serious   Only the last pass of a chain transposes. Earlier passes write        bench ``chain``
+                                                                                       straight through, in the order that the next pass adds them.
+SR3    A 3 x 3 convolution needs pixel offsets 0, 1, 2, 18, 19, 20, ...      serious   Each operand generator has five nested levels (x, y, fx, fy, g)       bench ``chain`` (3 x 3 case),
+       between passes and a jump every 16 pixels within a pass, which one              with a stride each on byte addresses, so a lane offset is a           reference model self-test
+       base step and one stride cannot give.                                           stride too.
+SR4    ``ring_rst_n`` falls just before a ``clk`` edge, and its copy in the  serious   The copy that the other domain's running logic uses passes a          bench ``ring_reset``,
+       core domain changes between edges inside the running sequencer.                 synchronizer on both edges, and the synchronized pointer passes    `  `core_reset``
+                                                                                       one register more, so the copy is seen first.
+SR5    D2 crosses the queue just after D1 finishes, and the NPU's second     serious   ``start`` grants are counted, up to 15. A grant waits for a           bench ``queue``
+       ``start`` came while D1 ran. If it is dropped, D2 never runs.                   descriptor, and a descriptor waits for a grant.
+SR6    A descriptor frame for this core is half received when ``rst_n``      serious   A frame begins only where the strobe rises. A descriptor is           bench ``core_reset``,
+       rises, and its second half is queued with a stale first half.                   queued only if its whole frame arrived with both resets inactive,     ``ring_reset``
+                                                                                       and is otherwise dropped with ``frame_dropped`` set.
+=====  ====================================================================  ========  ====================================================================  ==============================

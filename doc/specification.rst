@@ -1,0 +1,367 @@
+Lodgepole-SA specification
+==========================
+
+Lodgepole-SA is one compute core of the camera NPU: a ``ROWS`` x 8 array of
+INT8 multiply-accumulate PEs (``ROWS`` = 4 in this build) with its own
+operand and result memories, built as a flat ASAP7 hard macro that closes at
+889 ps at the slow corner. The NPU instantiates 16 of these cores. Data
+enters on the south edge, flows north through six operand banks, the feed
+network, the array and the drain path, and leaves from two output banks on
+the north edge. Descriptors arrive on a slow daisy-chained ring from the
+west. What is seen at the ports is in the interface document, which this
+specification does not repeat.
+
+Units
+-----
+
+==========================  =========================================================================
+Module                      Function
+==========================  =========================================================================
+``lodgepole``               top level, reset synchronizers, port flag gating
+``lp_operand_banks``        six 256x64 banks, fill-or-read arbitration, request and read registers
+``lp_output_banks``         two 256x256 banks, request mux, request and read registers
+``lp_feed``                 select pipeline, 48-lane byte crossbar, edge and skew registers
+``lp_array``, ``lp_pe``     the PE array, bypass links and column clock gates
+``lp_drain``                de-skew, partial-sum add, transposer, output writes, pass records
+``lp_transposer``           8 x 8 transposer of 32-bit words, streaming
+``lp_sequencer``            descriptor runs, pass timeline, start grants, bank states, ``done``
+``lp_address_generator``    one a bank, nested counts and strides
+``lp_latency_monitor``      the read and bypass latency stamps
+``lp_descriptor_queue``     four descriptors, written on ``ring_clk``, read on ``clk``
+``lp_ring``                 frame parser, hop byte, status bytes, error bits
+``lp_fill_port``            fill input register and four-beat buffer
+``lp_drain_port``           drain reads, beat buffer and output register
+``lp_sram_256x64``          wrapper of ``fakeram_256x64``
+``lp_sram_256x256``         wrapper of ``fakeram7_256x256``
+``lp_clock_gate``           wrapper of the ICG cell
+``lp_synchronizer``         two-flop synchronizer
+``lp_reset_synchronizer``   asynchronous assertion, two-flop release
+==========================  =========================================================================
+
+SRAMs, clock gates and synchronizers are only instantiated through their
+wrappers.
+
+The PE
+------
+
+Each PE holds four registers and a few flag bits that travel with them:
+
+============  ======  ==========================================================================
+Register      Bits    Content
+============  ======  ==========================================================================
+operand       8 + 3   horizontal operand, with valid, first and last
+column        32 + 5  vertical register: partial sum, streamed weight, preload byte or result,
+                      with its kind (none, partial sum, load, stream, result), a row tag and
+                      the drain token
+stationary    32      preloaded byte (WS, IS, split) or the 32-bit accumulator (OS)
+product       16 + 3  registered signed 8 x 8 product, with its flags
+============  ======  ==========================================================================
+
+The MAC has two stages: the multiply into ``product``, then a 32-bit
+wrapping add into ``column`` (WS, IS, split) or ``stationary`` (OS). The PE
+needs no mode signal. An operand that meets a streamed weight in its own
+``column`` register is an OS step, and any other valid operand is
+multiplied by the stationary byte and added to the partial sum from the row
+above. Every row adds the same stage, so the skew between rows stays one
+cycle.
+
+A preload byte carries the row it is meant for, and the PE of that row takes
+it from the ``column`` register above it (or from the north edge in row 0)
+into ``stationary``. In OS the drain token follows the last weight down each
+column. A PE that sees it strips it, passes on what comes from above for one
+more cycle, then puts its accumulator into ``column`` with the token. The
+token so moves down one row every two cycles, and the
+south edge sees the rows' results in consecutive cycles, row 0 first.
+
+Each PE also has a bypass lane: an 8-bit operand with its flags that passes
+through a mux and no register. In split mode the east half's operand leaves
+its edge register, crosses the bypass muxes of columns 0 to 3, and is taken
+into column 4's ``operand`` register in the same cycle.
+
+Pipeline
+--------
+
+Read path
+~~~~~~~~~
+
+The read path has exactly four register stages from the address to the
+corner PE, row 0 and column 0:
+
+=====  ==============================================================================
+Edge   Register that captures
+=====  ==============================================================================
+t      bank request register at the macro pins, from the address generator
+t + 1  the SRAM's own input latch
+t + 2  bank read register, 64 bits, at the macro pins, with the crossbar selects
+t + 3  edge register, after the full byte crossbar
+t + 4  ``operand`` (west) or ``column`` (north) register of PE(0,0)
+=====  ==============================================================================
+
+Skew registers between the edge registers and the array delay west row r by
+r cycles, east row r by r cycles and north column k by k cycles. So the
+operand of stream step t is in PE(r,k) in cycle t + 4 + r + k, and a north
+byte reaches PE(r,k)'s ``column`` register in the same cycle.
+
+Each edge position has a 48:1 byte mux whose 6-bit select (bank and lane,
+or zero) is computed by the sequencer with the address, in the cycle before
+edge t, and registered at edges t, t + 1 and t + 2. The crossbar thus has
+the whole of cycle t + 2 to itself.
+
+Pass timeline (WS, IS, split)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pass that starts issuing at edge ``Tw``:
+
+==================  ===========================================================
+Edge                Event
+==================  ===========================================================
+Tw + c              preload step c (0 to ``ROWS`` - 1) in the request registers
+T0 = Tw + ROWS      stream step 0
+T0 + v              stream step v (to N - 1)
+T0 + N + 1          the next pass's ``Tw``, at the earliest
+==================  ===========================================================
+
+The preload byte for row c reaches PE(c,k) at edge Tw + 2c + 4 + k, which
+is never later than the first operand, and never earlier than the last
+operand of the pass before. The gap of one idle step between passes keeps
+the new preload bytes clear of the old partial sums in the ``column``
+registers. A pass so takes N + ``ROWS`` + 1 cycles, and 261 at N = 256.
+
+The partial sum of step v leaves row ``ROWS`` - 1 of column k in cycle
+T0 + v + 5 + ``ROWS`` + k. The de-skew delays column k by 7 - k cycles, or
+by 3 - (k mod 4) in split mode, whose east half enters the array four
+columns late but in the same cycle as the west half.
+
+Pass timeline (OS)
+~~~~~~~~~~~~~~~~~~
+
+OS streams both edges for N steps from T0, then sends the drain token on
+the north edge at step N + 1, one idle step later, so that the last
+accumulation has landed. Row r of column k puts its accumulator on the
+column at edge T0 + N + 6 + k + 2r, and the south edge sees row r in cycle
+T0 + N + ``ROWS`` + 5 + k + r. The next OS pass starts at T0 + N + ``ROWS``
++ 2, when its first weight can follow the last result down each column.
+
+Drain path
+~~~~~~~~~~
+
+========  ==========================================================================
+Stage     Action
+========  ==========================================================================
+D         de-skewed word of eight lanes
+D + 1     sum register: word plus the partial sum, which was read two cycles ahead
+D + 2     transposer input, or straight to the write stage
+          transposer output (word j of block b eight cycles after row 0 of block b)
+W         output bank request register, then the SRAM write at the next edge
+========  ==========================================================================
+
+The partial-sum read is issued from the first column's arrival, which leads
+the de-skewed word by at least three cycles. A pass's writes go to one bank
+and its partial-sum reads to the other, so no single-port bank sees a read
+and a write in one cycle. The next pass reads the bank that the pass before
+wrote, and its first read comes after that pass's last write. Only the last
+pass of a chain transposes, so the transposer's extra latency never stands
+between two passes that accumulate.
+
+``lp_drain`` keeps a record for each pass that has started (mode, whether
+it adds partial sums or transposes, ``out_base``, its write bank and whether
+it ends its descriptor). The sequencer starts no pass while four records
+are held.
+
+A 256-vector WS pass
+~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======  ========
+Stage                                          Cycles  At cycle
+=============================================  ======  ========
+``start`` sampled, grant, descriptor taken     3       3
+preload issue                                  4       7
+stream issue, 256 vectors                      256     263
+read path to PE(0,0)                           4       267
+skew of row 3, and row 3 to column 7           10      277
+two-stage MAC                                  2       279
+de-skew and sum register                       1       280
+last transposed block, eight words             8       288
+request register and SRAM write                2       290
+``done``                                       1       291
+=============================================  ======  ========
+
+This gives about 291 cycles against the bound of 300 (about 293 at
+``ROWS`` = 5). No register stage may be added to the read, feed, array or
+drain path without a new budget.
+
+Control
+-------
+
+Descriptors and passes
+~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor describes a whole layer as a chain of passes. The sequencer
+copies the descriptor out of the queue when it takes it, so a ring reset
+can empty the queue while the descriptor runs. It walks the pass indices fx,
+fy and g, and for each pass the vector indices x and y, and steps every
+generator whose role is active in the current phase. Between passes it
+swaps the output banks and sets the accumulate flag by itself, so one
+descriptor keeps a core busy for many microseconds.
+
+Address generator
+~~~~~~~~~~~~~~~~~
+
+Each generator keeps a running byte address for each level of the loop nest
+and adds one stride a step, so no multiply is needed: at the end of a level
+it returns to the running address of the level above and steps that one.
+A stream step advances x, and y at the end of a row; a preload step adds
+s0. The five strides cover a 3 x 3 convolution with several channel
+groups, for example pixels two to a word (x stride 4 bytes), a row of 18
+pixels (y stride 72), a kernel step of one pixel (fx stride 4) and a kernel
+row (fy stride 72), with the channel group as a lane offset (g stride 4
+within a word) or as another word range.
+
+Bank states
+~~~~~~~~~~~
+
+Each output bank is free, being written by the array, waiting to drain, or
+draining. A pass may start only when its write bank is free or already
+written by the same descriptor. The drain port takes the waiting banks in
+order. The first pass after a core reset writes O0.
+
+Start grants and the queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``start`` adds a grant, up to 15. The sequencer takes a descriptor when a
+grant is held and the queue shows one, and takes the grant with it. The
+queue has four entries written on ``ring_clk`` and read on ``clk``. Its
+pointers are three-bit Gray counts passed through ``lp_synchronizer``. An
+entry is written directly while its frame arrives, and the write pointer
+moves only when the frame has ended well. Each entry has its own clock
+gate, so an entry is clocked only while its frame arrives.
+
+Ring
+~~~~
+
+``lp_ring`` takes the input byte and strobe into one register, which drives
+the output. The first byte after the strobe rises is the hop byte. The
+command byte and the byte count decide, byte by byte, whether to write the
+queue entry or to overwrite the byte with status. The status bytes that come
+from the core domain (busy, the start overflow bit and the latency stamps)
+are read through synchronizers, or, for the stamps, only while the
+synchronized busy bit is low.
+
+Clocks and resets
+-----------------
+
+``clk`` is 889 ps, with 27 ps of setup and 8 ps of hold uncertainty and 5%
+OCV. ``ring_clk`` is 4 ns and asynchronous to ``clk``. In scan shift both
+clocks run at 10 ns.
+
+Each reset is asserted asynchronously and released by
+``lp_reset_synchronizer`` after two edges of its own clock. All other
+registers reset synchronously or not at all, since no ASAP7 scan flop has an
+asynchronous reset. Data registers have no reset. Valid, kind and token
+bits, counters, pointers and state do.
+
+Each domain also needs to know of the other's reset. The copy that its
+running logic uses goes through a plain ``lp_synchronizer`` on both edges,
+so that it never changes between that domain's edges. Both queue pointers
+are held at zero while either reset, or its copy, is asserted. The
+synchronized pointer that the other domain reads passes one more register
+than the reset copy, so that the copy is always seen first, in the same
+cycle at the latest. While the copy is asserted the ring drops descriptor
+frames and sets ``frame_dropped``, and the sequencer takes no new
+descriptor.
+
+``fill_ready``, ``drain_valid``, ``done`` and ``ring_out_frame`` are their
+register ANDed with the inverse of the domain's reset synchronizer output,
+so they fall as soon as the reset pin falls.
+
+Clock gates (``lp_clock_gate`` on ``ICGx1_ASAP7_75t_R``) stop each PE
+column, the transposer, each operand bank's read register group and each
+queue entry when idle. Each gate's enable is ORed with its domain's
+synchronized reset, so gated registers take their synchronous reset. The
+test enable of every gate is ``scan_en``.
+
+Scan
+----
+
+Flip-flops are swapped to ``SDFHx*`` after synthesis and stitched by
+location after global placement into nine chains: eight on ``clk`` and one
+on ``ring_clk``. No chain ends on a synchronizer's first stage, and the
+reset synchronizers are left off the chains. ``SDFHx1`` has only the QN
+output, so a chain inverts at every stage, and the shift check accounts for
+that.
+
+Floorplan
+---------
+
+The core is portrait, with its height 1.4 times its width, so the data flow
+runs along the long axis. The outline is sized from the measured synthesis
+area at 46% utilization, counting cells and macros over the core.
+
+=================  ==========================================================================
+Region             Contents
+=================  ==========================================================================
+south edge         fill port pins; the six 256x64 banks in three mirrored pairs, pins facing
+                   a channel in each pair, flush with the south edge
+above the banks    bank read registers at the channel mouths, then the crossbar
+middle             the array, row 0 to the south and column 0 to the west, so that PE(0,0)
+                   sits next to the crossbar; the west edge and skew registers run up its
+                   west side
+above the array    de-skew and adders
+north edge         the two 256x256 banks mirrored with their pins facing a central channel
+                   that holds the transposer, the output registers and the drain port; drain
+                   port pins above that channel
+north-west corner  sequencer, queue and ring, next to the west-edge pins for ``ring_*``,
+                   ``start``, ``done``, the clocks, the resets and ``scan_*``
+=================  ==========================================================================
+
+Macros keep orientation N, FN, S or FS, since their pins and supply stripes
+are on M4. Signals route on M1 to M7, with the router starting at M2. Every
+third M7 track over the block is reserved for the NPU: counting the block's
+M7 tracks from x = 0.016 um at a 0.064 um pitch, track i is reserved when
+i mod 3 = 0. The flow puts an M7 routing blockage on each reserved track
+before routing, and the LEF abstract carries them.
+
+The grid has M1 and M2 rails, M8 horizontal and M9 vertical straps, and via
+stacks from the rails and from the macros' M4 stripes up to M9. Each via
+stack lands on M7 on an unreserved track. The block's supply pins are its
+M9 straps.
+
+Budgets
+-------
+
+============================  =======================================================================
+Quantity                      Derivation
+============================  =======================================================================
+setup, SS 0.63 V 100 C        889 ps less 27 ps uncertainty, 5% derate (about 40 ps), clock-to-output
+                              and setup (about 70 ps) and skew (about 20 ps) leave about 730 ps of
+                              logic a stage
+hold, FF                      8 ps uncertainty. The SRAM inputs need 50 ps of hold, met by clocking
+                              the SRAMs at least 40 ps early at FF (about 70 ps at SS) rather than by
+                              buffers on 984 SRAM input pins. The SRAM input paths keep about 670 ps
+                              at SS
+port registers                clock arrivals within 5% of the period (44 ps) of their mean
+SLVT                          at most 35% of cells. LVT for flip-flops and clock buffers
+IR drop                       at most 3% of 0.7 V (21 mV) per rail, with 6 mW for each 256x64 bank
+                              and 12 mW for each 256x256 bank (60 mW in all) and about 40 mW of logic
+============================  =======================================================================
+
+Sustained rate
+--------------
+
+The drain port takes 128 bits a cycle, while the array writes 256, so a
+chain's last bank takes 2W cycles to drain, 512 for 256 words. The second
+pass of the next chain writes that bank and waits for it. With P passes of
+256 WS vectors (261 cycles each), one descriptor takes about
+``max(261 P, 512 + 261 (P - 1))`` cycles in the steady state:
+
+=====  ==============
+P      MACs a cycle
+=====  ==============
+1      16.0
+2      21.2
+4      25.3
+9      28.4
+large  31.4
+=====  ==============
+
+These figures leave out the few cycles of pipeline at each end.
