@@ -24,24 +24,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lodgepole_tb",
-    "files": ["tb/lodgepole_tb.sv"],
+    "files": [
+      "tb/lodgepole_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=ws"]
+    "plusargs": [
+      "+test=ws",
+      "+test=os",
+      "+test=is",
+      "+test=split",
+      "+test=chain",
+      "+test=ports",
+      "+test=queue",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=frames",
+      "+test=workload",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lodgepole_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/lodgepole.sdc"]},
-  "goal": {"figure": "bench_ws_pass_cycles", "claimed": 300},
-  "lineage": {"kind": "own", "documents": ["Kim et al., Towards an efficient dataflow-flexible accelerator by finding optimal dataflows of DNNs"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/lodgepole.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ws_pass_cycles",
+    "claimed": 300
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Kim et al., Towards an efficient dataflow-flexible accelerator by finding optimal dataflows of DNNs"
+    ]
+  }
 }

@@ -69,7 +69,7 @@ wraps modulo 2048, and arithmetic on output word addresses wraps modulo 256.
 Computation
 -----------
 
-The array has ``ROWS`` rows (4 in this build) and 8 columns. A descriptor
+The array has ``ROWS`` rows (3 in this build) and 8 columns. A descriptor
 describes one layer as a chain of passes that accumulate into the output
 banks. Every product is an exact signed 8 x 8 product, and every sum wraps
 at 32 bits (two's complement), so results match the reference model bit for
@@ -190,7 +190,7 @@ Descriptor
 ----------
 
 A descriptor is ``D = 8 + E + 72`` bytes, with ``E = 2 * ROWS + 8`` edge map
-bytes, so 96 bytes in this build. Multi-byte fields are little-endian, and
+bytes, so 94 bytes in this build. Multi-byte fields are little-endian, and
 reserved bits must be written 0.
 
 ==================  ====================================================================
@@ -232,7 +232,7 @@ Every byte passes through one register of each core, so a core adds one
 ``ring_clk`` cycle. ``ring_in_frame`` is high for every byte of a frame and
 low for at least one cycle between frames. A frame begins only where
 ``ring_in_frame`` rises: a core that leaves reset while a frame passes
-ignores the rest of that frame, and forwards it.
+ignores the rest of that frame and does not forward it.
 
 Byte 0 of a frame is the hop byte:
 
@@ -289,7 +289,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released two cycles of its own
-clock after its pin rises. While a domain is in reset, no port of that
+clock after its pin rises. A reset pin must stay low for at least eight
+``ring_clk`` cycles (32 ns), so that each domain's copy of the other's
+reset is seen before either pointer moves again. While a domain is in reset, no port of that
 domain accepts a transfer: ``fill_ready``, ``drain_valid``, ``done`` and
 ``ring_out_frame`` fall as soon as their domain's reset pin falls, not at
 the next edge, and ``start`` and ring frames are ignored.

@@ -2,7 +2,7 @@ Lodgepole-SA specification
 ==========================
 
 Lodgepole-SA is one compute core of the camera NPU: a ``ROWS`` x 8 array of
-INT8 multiply-accumulate PEs (``ROWS`` = 4 in this build) with its own
+INT8 multiply-accumulate PEs (``ROWS`` = 3 in this build, chosen by the sizing rule) with its own
 operand and result memories, built as a flat ASAP7 hard macro that closes at
 889 ps at the slow corner. The NPU instantiates 16 of these cores. Data
 enters on the south edge, flows north through six operand banks, the feed
@@ -112,20 +112,29 @@ Pass timeline (WS, IS, split)
 
 A pass that starts issuing at edge ``Tw``:
 
-==================  ===========================================================
-Edge                Event
-==================  ===========================================================
-Tw + c              preload step c (0 to ``ROWS`` - 1) in the request registers
-T0 = Tw + ROWS      stream step 0
-T0 + v              stream step v (to N - 1)
-T0 + N + 1          the next pass's ``Tw``, at the earliest
-==================  ===========================================================
+=======================  ======================================================
+Edge                     Event
+=======================  ======================================================
+Tw + c                   preload step c (0 to ``ROWS`` - 1) in the request
+                         registers
+T0 = Tw + ROWS           stream step 0 (WS, IS)
+T0 = Tw + ROWS + 3       stream step 0 (split)
+T0 + v                   stream step v (to N - 1)
+T0 + N + 1               the next pass's ``Tw``, at the earliest
+=======================  ======================================================
 
 The preload byte for row c reaches PE(c,k) at edge Tw + 2c + 4 + k, which
 is never later than the first operand, and never earlier than the last
 operand of the pass before. The gap of one idle step between passes keeps
 the new preload bytes clear of the old partial sums in the ``column``
-registers. A pass so takes N + ``ROWS`` + 1 cycles, and 261 at N = 256.
+registers. A WS pass so takes N + ``ROWS`` + 1 cycles, 260 at N = 256.
+
+Split mode waits three more steps before it streams. Its east operands reach
+column 4 + j in the same cycle as the west operands reach column j, but the
+preload bytes of columns 4 to 7 pass four more skew registers than those of
+columns 0 to 3. Without the wait, rows 1 and 2 of the east half would
+multiply by the old stationary bytes, and the new preload bytes would meet
+the east half's partial sums. A split pass takes N + ``ROWS`` + 4 cycles.
 
 The partial sum of step v leaves row ``ROWS`` - 1 of column k in cycle
 T0 + v + 5 + ``ROWS`` + k. The de-skew delays column k by 7 - k cycles, or
@@ -140,7 +149,10 @@ the north edge at step N + 1, one idle step later, so that the last
 accumulation has landed. Row r of column k puts its accumulator on the
 column at edge T0 + N + 6 + k + 2r, and the south edge sees row r in cycle
 T0 + N + ``ROWS`` + 5 + k + r. The next OS pass starts at T0 + N + ``ROWS``
-+ 2, when its first weight can follow the last result down each column.
++ 2, when its first weight can follow the last result down each column,
+and never earlier than T0 + ``ROWS`` + 4. With N = 1 the next pass's first
+partial-sum read would otherwise meet the last write of this pass on one
+bank in the same cycle.
 
 Drain path
 ~~~~~~~~~~
@@ -166,7 +178,9 @@ between two passes that accumulate.
 ``lp_drain`` keeps a record for each pass that has started (mode, whether
 it adds partial sums or transposes, ``out_base``, its write bank and whether
 it ends its descriptor). The sequencer starts no pass while four records
-are held.
+are held, or while the record of a transposing pass is held, because the
+one transposer cannot pad a short last block while the next transposing
+pass fills it.
 
 A 256-vector WS pass
 ~~~~~~~~~~~~~~~~~~~~
@@ -278,7 +292,10 @@ Clock gates (``lp_clock_gate`` on ``ICGx1_ASAP7_75t_R``) stop each PE
 column, the transposer, each operand bank's read register group and each
 queue entry when idle. Each gate's enable is ORed with its domain's
 synchronized reset, so gated registers take their synchronous reset. The
-test enable of every gate is ``scan_en``.
+queue entries are the exception. They hold only data, and each entry is a
+shift register, so opening its gate during a ring reset would shift a
+descriptor that the core may be copying in that cycle. Their gates ignore
+the reset. The test enable of every gate is ``scan_en``.
 
 Scan
 ----
@@ -351,17 +368,18 @@ Sustained rate
 The drain port takes 128 bits a cycle, while the array writes 256, so a
 chain's last bank takes 2W cycles to drain, 512 for 256 words. The second
 pass of the next chain writes that bank and waits for it. With P passes of
-256 WS vectors (261 cycles each), one descriptor takes about
-``max(261 P, 512 + 261 (P - 1))`` cycles in the steady state:
+256 WS vectors (260 cycles each at ``ROWS`` = 3), one descriptor takes about
+``max(260 P, 512 + 260 (P - 1))`` cycles in the steady state, for
+``6144 P`` MACs:
 
 =====  ==============
 P      MACs a cycle
 =====  ==============
-1      16.0
-2      21.2
-4      25.3
-9      28.4
-large  31.4
+1      12.0
+2      15.9
+4      19.0
+9      21.3
+large  23.6
 =====  ==============
 
 These figures leave out the few cycles of pipeline at each end.
