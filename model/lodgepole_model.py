@@ -1,9 +1,15 @@
 """Bit-exact reference model of one Lodgepole-SA core."""
 
+import os
 from dataclasses import dataclass, field
 
-ROWS = 4
+# Array rows of this build. LODGEPOLE_ROWS overrides it, so the model and the
+# cases can be checked at the other sizes that the architecture accepts.
+ROWS = int(os.environ.get("LODGEPOLE_ROWS", "3"))
+if not 3 <= ROWS <= 5:
+    raise ValueError(f"ROWS = {ROWS}, the array has 3 to 5 rows")
 COLUMNS = 8
+HALF_COLUMNS = COLUMNS // 2
 EDGE_POSITIONS = 2 * ROWS + COLUMNS
 DESCRIPTOR_BYTES = 8 + EDGE_POSITIONS + 72
 QUEUE_ENTRIES = 4
@@ -187,6 +193,8 @@ class Core:
         self.start_overflow = False
         self.read_latency = None
         self.bypass_latency = 0
+        # called with (position, bank, lane, byte) for every byte that the array uses
+        self.observer = None
 
     def fill(self, pair, half, address, data):
         if pair == 3:
@@ -200,15 +208,20 @@ class Core:
                 self.operand[bank][8 * address + lane] = (word >> (8 * lane)) & 0xFF
                 self.filled[bank][8 * address + lane] = 1
 
-    def edge_byte(self, edge, reads):
+    def edge_byte(self, edges, position, reads):
+        edge = edges[position]
         if edge.source not in reads:
             return 0
         address = reads[edge.source]
-        byte_address = (address & 0x7F8) | ((address + edge.lane) & 7)
+        lane = (address + edge.lane) & 7
+        byte_address = (address & 0x7F8) | lane
         # An unfilled word reads as X in the RTL, so no case may use one
         if not self.filled[edge.source][byte_address]:
             raise RuntimeError(f"bank {edge.source} byte {byte_address} is read before it is filled")
-        return signed_byte(self.operand[edge.source][byte_address])
+        value = self.operand[edge.source][byte_address]
+        if self.observer is not None:
+            self.observer(position, edge.source, lane, value)
+        return signed_byte(value)
 
     def reads(self, descriptor, offsets, role, first, second):
         result = {}
@@ -224,16 +237,18 @@ class Core:
         for row in range(ROWS):
             reads = self.reads(descriptor, offsets, PRELOAD, row, 0)
             for column in range(COLUMNS):
-                stationary[row][column] = self.edge_byte(edges[NORTH + column], reads)
+                stationary[row][column] = self.edge_byte(edges, NORTH + column, reads)
 
+        split = descriptor.mode == SPLIT
         words = []
         for vector in range(descriptor.vectors):
             reads = self.reads(descriptor, offsets, STREAM, vector % descriptor.nx, vector // descriptor.nx)
-            west = [self.edge_byte(edges[WEST + row], reads) for row in range(ROWS)]
-            east = [self.edge_byte(edges[EAST + row], reads) for row in range(ROWS)]
+            west = [self.edge_byte(edges, WEST + row, reads) for row in range(ROWS)]
+            if split:
+                east = [self.edge_byte(edges, EAST + row, reads) for row in range(ROWS)]
             word = []
             for column in range(COLUMNS):
-                operands = east if descriptor.mode == SPLIT and column >= 4 else west
+                operands = east if split and column >= HALF_COLUMNS else west
                 total = sum(stationary[row][column] * operands[row] for row in range(ROWS))
                 word.append(total & MASK32)
             words.append(word)
@@ -244,8 +259,8 @@ class Core:
         accumulators = [[0] * COLUMNS for _ in range(ROWS)]
         for vector in range(descriptor.vectors):
             reads = self.reads(descriptor, offsets, STREAM, vector % descriptor.nx, vector // descriptor.nx)
-            west = [self.edge_byte(edges[WEST + row], reads) for row in range(ROWS)]
-            north = [self.edge_byte(edges[NORTH + column], reads) for column in range(COLUMNS)]
+            west = [self.edge_byte(edges, WEST + row, reads) for row in range(ROWS)]
+            north = [self.edge_byte(edges, NORTH + column, reads) for column in range(COLUMNS)]
             for row in range(ROWS):
                 for column in range(COLUMNS):
                     accumulators[row][column] = add32(accumulators[row][column], west[row] * north[column])

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-test of the reference model and the case files against direct computations."""
 
+import argparse
 import random
 import sys
 from pathlib import Path
@@ -13,8 +14,15 @@ sys.path.insert(0, str(ROOT / "tests" / "cases"))
 import lodgepole_model as model  # noqa: E402
 import generate  # noqa: E402
 
+ROWS = model.ROWS
+EDGES = 2 * ROWS + 8
+DESCRIPTOR_BYTES = 8 + EDGES + 72
+
 failures = []
 checks = 0
+
+# (position, bank, lane) of every byte with bit 7 set that the direct computation takes
+signed_taken = set()
 
 
 def check(condition, message):
@@ -44,7 +52,7 @@ def convolution(image, kernels):
     for y in range(16):
         for x in range(16):
             rows.append([wrap(sum(image[y + fy][x + fx][c] * kernels[fy][fx][c][k]
-                                  for fy in range(3) for fx in range(3) for c in range(4)))
+                                  for fy in range(3) for fx in range(3) for c in range(ROWS)))
                          for k in range(8)])
     return rows
 
@@ -81,34 +89,39 @@ def direct_descriptor(fields, banks):
             return 0
         role, base, s0, s1, s2, s3, s4 = generators[bank]
         address = (base + fx * s2 + fy * s3 + g * s4 + first * s0 + second * s1) % 2048
-        return as_signed(banks[bank][address - address % 8 + (address + lane) % 8])
+        byte = banks[bank][address - address % 8 + (address + lane) % 8]
+        if byte > 127:
+            signed_taken.add((position, bank, (address + lane) % 8))
+        return as_signed(byte)
 
-    words = model.ROWS if mode == model.OS else vectors
+    words = ROWS if mode == model.OS else vectors
     total = [[0] * 8 for _ in range(words)]
     for p in range(nfx * nfy * ng):
         index = (p % nfx, p // nfx % nfy, p // (nfx * nfy))
         steps = [(v % nx, v // nx) for v in range(vectors)]
         if mode == model.OS:
-            for r in range(model.ROWS):
+            west = [[operand(r, 2, x, y, *index) for r in range(ROWS)] for x, y in steps]
+            north = [[operand(2 * ROWS + k, 2, x, y, *index) for k in range(8)] for x, y in steps]
+            for r in range(ROWS):
                 for k in range(8):
-                    total[r][k] += sum(operand(r, 2, x, y, *index) * operand(2 * model.ROWS + k, 2, x, y, *index)
-                                       for x, y in steps)
+                    total[r][k] += sum(a[r] * b[k] for a, b in zip(west, north))
             continue
-        held = [[operand(2 * model.ROWS + k, 1, r, 0, *index) for k in range(8)] for r in range(model.ROWS)]
+        held = [[operand(2 * ROWS + k, 1, r, 0, *index) for k in range(8)] for r in range(ROWS)]
         for v, (x, y) in enumerate(steps):
+            west = [operand(r, 2, x, y, *index) for r in range(ROWS)]
+            east = [operand(ROWS + r, 2, x, y, *index) for r in range(ROWS)] if mode == model.SPLIT else west
             for k in range(8):
-                first_row = model.ROWS if mode == model.SPLIT and k >= 4 else 0
-                total[v][k] += sum(held[r][k] * operand(first_row + r, 2, x, y, *index)
-                                   for r in range(model.ROWS))
+                operands = east if k >= 4 else west
+                total[v][k] += sum(held[r][k] * operands[r] for r in range(ROWS))
     return laid_out([[wrap(value) for value in row] for row in total], transpose)
 
 
 def parse_descriptor(data):
-    edges = [(byte >> 3 & 7, byte & 7) for byte in data[8:24]]
+    edges = [(byte >> 3 & 7, byte & 7) for byte in data[8:8 + EDGES]]
     generators = []
     for bank in range(6):
-        values = [int.from_bytes(data[24 + 12 * bank + 2 * i:26 + 12 * bank + 2 * i], "little")
-                  for i in range(6)]
+        offset = 8 + EDGES + 12 * bank
+        values = [int.from_bytes(data[offset + 2 * i:offset + 2 * i + 2], "little") for i in range(6)]
         generators.append((values[0] >> 12 & 3, values[0] & 0x7FF) + tuple(v & 0x7FF for v in values[1:]))
     return (data[0] & 3, bool(data[0] & 4), data[1] + 1, data[2] + 1, data[3] + 1, data[4] + 1,
             data[5] + 1, edges, generators)
@@ -140,8 +153,8 @@ def read_hex(path):
             if line and not line.startswith("//")]
 
 
-def check_folder(case):
-    folder = generate.CASES_FOLDER / case.name
+def check_folder(case, root):
+    folder = root / case.name
     for name in ("fill.hex", "ring.hex", "ring_out.hex", "expected.hex", "meta.hex"):
         lines = (folder / name).read_text().split("\n")
         check(lines[0] == generate.HEADER, f"{case.name}/{name}: header")
@@ -185,7 +198,7 @@ def check_folder(case):
             check(received[1:] == sent[1:], f"{case.name}: frame payload changed")
     # every well-formed descriptor frame that this core takes runs, in order
     runs = [frame for frame in frames_in
-            if frame[0] in (0, 0xFF) and len(frame) == 98 and frame[1] == 1]
+            if frame[0] in (0, 0xFF) and len(frame) == DESCRIPTOR_BYTES + 2 and frame[1] == 1]
     check(len(runs) == meta[2], f"{case.name}: descriptor frames against meta[2]")
     check([bytes(frame[2:]) for frame in runs] == [d.encode() for d in case.descriptors],
           f"{case.name}: descriptor frames in queue order")
@@ -198,9 +211,16 @@ def check_folder(case):
         words.extend(words_to_beats(direct_descriptor(parse_descriptor(descriptor.encode()), banks)))
     check([data | int(last) << 128 for data, last in words] == expected,
           f"{case.name}: expected.hex against the direct computation")
+    check([data | int(last) << 128 for data, last in case.expected] == expected,
+          f"{case.name}: expected.hex against the model")
+    check(fill == [data | address << 128 | half << 136 | pair << 138
+                   for pair, half, address, data in case.fill_beats], f"{case.name}: fill.hex against the model")
+    check(ring_in == [byte | int(index == len(frame) - 1) << 8
+                      for frame in case.frames_in for index, byte in enumerate(frame)],
+          f"{case.name}: ring.hex against the model")
 
-    macs = sum(32 * d.vectors * d.passes for d in case.descriptors)
-    check(meta[:6] == [len(fill), len(ring_in), len(case.descriptors), len(expected), macs, 4],
+    macs = sum(8 * ROWS * d.vectors * d.passes for d in case.descriptors)
+    check(meta[:6] == [len(fill), len(ring_in), len(case.descriptors), len(expected), macs, ROWS],
           f"{case.name}: meta.hex {meta}")
     check(len(meta) == 8, f"{case.name}: meta.hex length")
 
@@ -213,10 +233,12 @@ def check_units():
     descriptor.edges[9] = model.Edge(model.W1, 6)
     descriptor.generators[model.A2] = model.Generator(model.STREAM, 0x7FF, (1, 2, 0x400, 4, 5))
     data = descriptor.encode()
-    check(len(data) == 96, "descriptor length")
+    check(len(data) == DESCRIPTOR_BYTES, "descriptor length")
     check(list(data[:8]) == [0x07, 15, 3, 2, 1, 4, 0xF0, 0], "descriptor header bytes")
     check(data[17] == (5 << 3 | 6) and data[8] == 6 << 3, "edge map bytes")
-    check(list(data[48:60]) == [0xFF, 0x27, 1, 0, 2, 0, 0, 4, 4, 0, 5, 0], "generator A2 bytes")
+    generator_offset = 8 + EDGES + 24
+    check(list(data[generator_offset:generator_offset + 12]) == [0xFF, 0x27, 1, 0, 2, 0, 0, 4, 4, 0, 5, 0],
+          "generator A2 bytes")
     check(model.Descriptor.decode(data) == descriptor, "descriptor round trip")
 
     word = [0x11111111 * (lane + 1) for lane in range(8)]
@@ -245,7 +267,8 @@ def check_units():
         core.fill(0, 3, address, random.Random(address).getrandbits(128))
         core.fill(2, 3, address, random.Random(address + 256).getrandbits(128))
     chain = model.Descriptor(mode=model.WS, nx=8, ng=3)
-    chain.edges = [model.Edge(model.A0, i) for i in range(8)] + [model.Edge(model.W0, i) for i in range(8)]
+    chain.edges = ([model.Edge(model.A0, i % 8) for i in range(2 * ROWS)]
+                   + [model.Edge(model.W0, i) for i in range(8)])
     chain.generators[model.A0] = model.Generator(model.STREAM, 0, (8, 0, 0, 0, 64))
     chain.generators[model.W0] = model.Generator(model.PRELOAD, 0, (8, 0, 0, 0, 32))
     beats = core.run(chain)
@@ -268,7 +291,7 @@ def check_units():
     for _ in range(5):
         ring.forward(model.descriptor_frame(descriptor))
     check(len(ring.queue) == 4 and ring.queue_full, "fifth descriptor dropped")
-    check(ring.forward(model.status_frame(3)) == bytes([0x80, 2, 4, 1, 4]), "status bytes")
+    check(ring.forward(model.status_frame(3)) == bytes([0x80, 2, 4, 1, ROWS]), "status bytes")
 
 
 def check_random_descriptors(count):
@@ -284,7 +307,24 @@ def check_random_descriptors(count):
         check(got == want, f"random descriptor {number} against the direct computation")
 
 
+def check_random_shapes(case):
+    shapes = [(d.nx, d.ny, d.nfx, d.nfy, d.ng) for d in case.descriptors]
+    check(len(shapes) <= 15, "random: more descriptors than start grants")
+    check(any(ng >= 129 and nx * ny <= 2 for nx, ny, nfx, nfy, ng in shapes), "random: ng of 129 or more")
+    check(any(nfx >= 33 and nfy >= 33 and nx * ny <= 2 for nx, ny, nfx, nfy, ng in shapes),
+          "random: nfx and nfy of 33 or more")
+    check((1, 256) in [shape[:2] for shape in shapes], "random: nx = 1, ny = 256")
+    missing = [(position, bank, lane) for position in range(EDGES) for bank in range(6) for lane in range(8)
+               if (position, bank, lane) not in signed_taken]
+    check(not missing, f"random: no byte with bit 7 set at (position, bank, lane) {missing[:6]}")
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", type=Path, default=generate.CASES_FOLDER,
+                        help="folder of the case folders to check (default: tests/cases)")
+    root = parser.parse_args().cases
+
     check_units()
     check_random_descriptors(300)
     cases = generate.build()
@@ -296,15 +336,19 @@ def main():
             if meaning is not None:
                 check(segment == words_to_beats(meaning_words(meaning)),
                       f"{case.name}: descriptor {index} against its tensors")
-        check_folder(case)
+        signed_taken.clear()
+        check_folder(case, root)
+        if case.name == "random":
+            check_random_shapes(case)
     expected_status = {
-        "frames": [0, 0, 4, 2, 0, 2, 2, 2, 6, 2, 0, 0, 0, 4, 4, 1],
-        "queue": [4, 0, 4, 0, 0, 4, 4, 1],
-        "ws": [0, 0, 4, 4, 0],
-        "split": [0, 0, 4, 4, 1],
+        "frames": [0, 0, ROWS, 2, 0, 2, 2, 2, 6, 2, 0, 0, 0, ROWS, 4, 1],
+        "queue": [4, 0, ROWS, 0, 0, ROWS, 4, 1],
+        "ws": [0, 0, ROWS, 4, 0],
+        "split": [0, 0, ROWS, 4, 1],
     }
     for case in cases:
         check(case.ring.status_log == expected_status.get(case.name, []), f"{case.name}: status bytes")
+        check(len(case.ring.status_log) <= 16, f"{case.name}: more than 16 status bytes")
     check(len(cases[0].expected) == 544 and cases[0].descriptors[0].vectors == 256, "ws case size")
 
     for message in failures:
