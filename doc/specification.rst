@@ -185,24 +185,26 @@ pass fills it.
 A 256-vector WS pass
 ~~~~~~~~~~~~~~~~~~~~
 
+Counted from the edge at which ``start`` is sampled high, at ``ROWS`` = 3:
+
 =============================================  ======  ========
 Stage                                          Cycles  At cycle
 =============================================  ======  ========
-``start`` sampled, grant, descriptor taken     3       3
-preload issue                                  4       7
-stream issue, 256 vectors                      256     263
-read path to PE(0,0)                           4       267
-skew of row 3, and row 3 to column 7           10      277
-two-stage MAC                                  2       279
-de-skew and sum register                       1       280
-last transposed block, eight words             8       288
-request register and SRAM write                2       290
-``done``                                       1       291
+grant, descriptor taken, first request         4       4
+preload issue, three rows                      3       7
+stream issue, 256 vectors                      255     262
+read path to PE(0,0)                           4       266
+skew of row 2, and row 2 to column 7           9       275
+two-stage MAC                                  2       277
+de-skew and sum register                       1       278
+last transposed block, eight words             8       286
+request register and SRAM write                2       288
+``done``                                       1       289
 =============================================  ======  ========
 
-This gives about 291 cycles against the bound of 300 (about 293 at
-``ROWS`` = 5). No register stage may be added to the read, feed, array or
-drain path without a new budget.
+The bench measures 289 cycles against the bound of 300 (``ws_pass_cycles``
+in the ``ws`` run). No register stage may be added to the read, feed, array
+or drain path without a new budget.
 
 Control
 -------
@@ -259,7 +261,9 @@ command byte and the byte count decide, byte by byte, whether to write the
 queue entry or to overwrite the byte with status. The status bytes that come
 from the core domain (busy, the start overflow bit and the latency stamps)
 are read through synchronizers, or, for the stamps, only while the
-synchronized busy bit is low.
+synchronized busy bit is low. The stamps are measured during a pass but
+published only at ``done``, while busy is still high, so a status frame
+never sees one change.
 
 Clocks and resets
 -----------------
@@ -289,8 +293,9 @@ register ANDed with the inverse of the domain's reset synchronizer output,
 so they fall as soon as the reset pin falls.
 
 Clock gates (``lp_clock_gate`` on ``ICGx1_ASAP7_75t_R``) stop each PE
-column, the transposer, each operand bank's read register group and each
-queue entry when idle. Each gate's enable is ORed with its domain's
+column, the transposer, the read register group of each of the eight banks,
+each fill buffer entry, the drain port's holding registers and each queue
+entry when idle. Each gate's enable is ORed with its domain's
 synchronized reset, so gated registers take their synchronous reset. The
 queue entries are the exception. They hold only data, and each entry is a
 shift register, so opening its gate during a ring reset would shift a
