@@ -110,6 +110,12 @@ if {$mode eq "flow"} {
   # domains are cut.
   set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
+  # scan_en only switches with the test clocks at 10 ns, and sign-off holds it
+  # constant in each mode. Timed at 889 ps, its 13,600 scan enable pins swamped
+  # placement and repair, so the flow keeps it free for the hold repair of the
+  # shift paths only.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Resets

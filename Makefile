@@ -1,0 +1,118 @@
+# Lodgepole-SA build: ORFS flow, sign-off runs and checks
+
+FLOW_HOME ?= /opt/orfs/flow
+CORES     ?= 8
+BUILD     ?= build/flow
+CONFIG    ?= flow/config.mk
+TOML      ?= signoff/lodgepole.toml
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+design_field = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join($(1)))")
+VERILOG_FILES ?= $(call design_field,d['files'])
+SDC_FILE      ?= $(call design_field,d['flow']['sdc'])
+
+WORK    := $(abspath $(BUILD))
+RESULTS := $(WORK)/results/asap7/lodgepole/base
+STAMPS  := $(BUILD)/stamps
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line: the platform's own entries, and DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(WORK) NUM_CORES=$(CORES) \
+	VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE="$(abspath $(SDC_FILE))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+# Stage inputs besides the stage before
+synth_inputs     = design.json $(VERILOG_FILES) $(SDC_FILE)
+floorplan_inputs = flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
+place_inputs     = flow/scripts/pins.tcl flow/scripts/supply_connect.tcl \
+	flow/scripts/place_check.tcl
+cts_inputs       =
+route_inputs     = flow/scripts/reserved_tracks.tcl
+final_inputs     = flow/scripts/final_rc.tcl
+
+# The lines of one settings group of the flow configuration
+section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(CONFIG)
+
+# A stage runs again when the hash of its inputs changes, or when its database
+# is missing. The key holds that hash and the done stamp the hash it was last
+# built from. The key is rewritten only on a change, and takes the stamp's date
+# when it equals the stamp again, so dates follow the content.
+# $(1) stage, $(2) stage before, $(3) settings groups, $(4) database, $(5) ORFS steps
+define stage
+$(STAMPS)/$(1).key: $(if $(2),$(STAMPS)/$(2).key) FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(if $(2),cat $(STAMPS)/$(2).key;,openroad -version; yosys -V; echo "$(DONT_USE)";) \
+	   $$(call section,$(3)); cat $$(or $$($(1)_inputs),/dev/null); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@if cmp -s $$@ $(STAMPS)/$(1).done; then touch -r $(STAMPS)/$(1).done $$@; fi
+
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).key $(if $(2),$(STAMPS)/$(2).done) $$(if $$(wildcard $(RESULTS)/$(4)),,FORCE)
+	$$(ORFS) $(5)
+	@cp $$< $$@
+
+.PHONY: $(1)
+$(1): $(STAMPS)/$(1).done
+endef
+
+$(eval $(call stage,synth,,Design|Synthesis,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,floorplan,synth,Floorplan,2_floorplan.odb,do-floorplan))
+$(eval $(call stage,place,floorplan,Placement,3_place.odb,do-place run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check))
+$(eval $(call stage,cts,place,Clock tree,4_cts.odb,do-cts))
+$(eval $(call stage,route,cts,Routing,5_route.odb,do-route))
+$(eval $(call stage,final,route,Finishing,6_final.odb,do-final do-gds))
+
+# Run one stage again from the database of the stage before
+redo-%:
+	rm -f $(STAMPS)/$*.done
+	$(MAKE) $*
+
+# Sign-off's own checks: lock, design, bench and mutants, and the early run
+# on the placed database (constraints and taps). Coverage joins at RTL freeze.
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench
+bench:
+	signoff run $(TOML) -j $(CORES) --only $(BENCH_CHECKS) --out $(BUILD)/bench
+
+.PHONY: early
+early:
+	signoff run $(TOML) -j $(CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/early
+
+# Floorplan and scan targets on the placed database and the flow's settings
+.PHONY: check-floorplan
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Picture of the placed block
+.PHONY: picture
+picture:
+	PICTURE_DATABASE=$(RESULTS)/3_place.odb PICTURE_FILE=$(WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_init -no_splash -gui flow/scripts/picture.tcl
+
+# Everything runs, so that one landing shows every failure; the checks on
+# the placed database wait for a placement that passed.
+.PHONY: ci
+ci:
+	status=0; \
+	$(MAKE) bench || status=1; \
+	if $(MAKE) place; then \
+	  $(MAKE) early || status=1; \
+	  $(MAKE) check-floorplan || status=1; \
+	else \
+	  status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+.PHONY: FORCE
+FORCE:

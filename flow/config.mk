@@ -1,0 +1,84 @@
+# Lodgepole-SA on OpenROAD-flow-scripts, asap7
+
+# Design
+export DESIGN_NAME     = lodgepole
+export DESIGN_NICKNAME = lodgepole
+export PLATFORM        = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+DESIGN_JSON = $(PROJECT_DIR)/design.json
+export VERILOG_FILES ?= $(shell python3 -c "import json; print(' '.join('$(PROJECT_DIR)/' + f for f in json.load(open('$(DESIGN_JSON)'))['files']))")
+export SDC_FILE      ?= $(shell python3 -c "import json; print(' '.join('$(PROJECT_DIR)/' + f for f in json.load(open('$(DESIGN_JSON)'))['flow']['sdc']))")
+
+# Both banks come from the platform's fakeram views. Their Liberty is typical
+# only, so the same file serves the slow and the fast corner.
+MACRO_NAMES = fakeram_256x64 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# LVT first: flops, clock buffers and tie cells come from the first flavour
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Timing figures come from our own placement check, so ORFS's reports at
+# every step are skipped (about half a minute each)
+export SKIP_REPORT_METRICS = 1
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND     = slang
+export CORNER                 = WC
+export ABC_CLOCK_PERIOD_IN_PS = $(shell python3 -c "import json; print(round(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'] * 1000))")
+
+# The stock adder map (FAx1, HAxp5) and the generic ABC pass of synth are
+# too slow for 889 ps, so ORFS's own ABC pass maps the arithmetic.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+export ABC_AREA       = 0
+
+# Keep every module, so that registers keep their hierarchical names
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_OPT_HIER          = 1
+
+# Floorplan
+export CORE_UTILIZATION  = 46
+export CORE_ASPECT_RATIO = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# ORFS drops SDC_FILE after synthesis; hooks that read the constraints again
+# take them from here
+export DESIGN_SDC = $(SDC_FILE)
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Cells added by repair and port buffering get their supply pins here
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reserved_tracks.tcl
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
