@@ -25,7 +25,7 @@ Unit                        ROWS=3  ROWS=4  ROWS=5
 ``latency_monitor``            269     269     269
 reset synchronizers, top        15      15      15
 total                       70,768  81,865  93,552
-cell area, um2 (with SRAMs) 19,257  20,610  22,034
+area with SRAMs, um2        19,257  20,610  22,034
 ==========================  ======  ======  ======
 
 Every count is above the 50,000 that the plan estimated, so placement, which
