@@ -317,7 +317,13 @@ Floorplan
 
 The core is portrait, with its height 1.4 times its width, so the data flow
 runs along the long axis. The outline is sized from the measured synthesis
-area at 46% utilization, counting cells and macros over the core.
+area at 46% utilization, counting cells and macros over the core. At
+``ROWS`` = 3 synthesis gives 9,672 um2 of cells and the eight SRAMs take
+9,799 um2, so 42,329 um2 of core are needed. That gives a width of
+sqrt(42,329 / 1.4) = 173.9 um, rounded up to 174.096 um (a multiple of the
+0.432 um placement step), and a height of 244.080 um (a multiple of 2.16 um,
+eight rows, which keeps the SRAM pins on M4 tracks). The core is 42,493 um2
+at 45.8%, and the die adds a 2.16 um margin on each side (run R02).
 
 =================  ==========================================================================
 Region             Contents
@@ -343,10 +349,18 @@ M7 tracks from x = 0.016 um at a 0.064 um pitch, track i is reserved when
 i mod 3 = 0. The flow puts an M7 routing blockage on each reserved track
 before routing, and the LEF abstract carries them.
 
-The grid has M1 and M2 rails, M8 horizontal and M9 vertical straps, and via
-stacks from the rails and from the macros' M4 stripes up to M9. Each via
-stack lands on M7 on an unreserved track. The block's supply pins are its
-M9 straps.
+The grid has M1 and M2 rails and vertical M9 straps, 1.6 um wide, VDD and
+VSS alternating every 5.376 um, each centred on an M7 track whose number
+is 3k + 1. The rails reach M9 through single-column via stacks, so every
+M7 landing sits on an unreserved track. The block's supply pins are its M9
+straps.
+
+Each SRAM has its own M5 and M6 straps over it, joined to its M4 stripes
+and to M8 straps above them, and from there to M9 through stacks of five
+cuts a level. A single stack from one M4 stripe dropped 42 mV (6%) in the
+flow's estimate, because it took a whole bank's current through one node.
+M8 straps run only over the banks: over the cell rows an M8 strap would cut
+the rails of the other net beneath it off from every stack.
 
 Budgets
 -------
