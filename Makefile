@@ -31,11 +31,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth_inputs     = design.json $(VERILOG_FILES) $(SDC_FILE)
 floorplan_inputs = flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
-place_inputs     = flow/scripts/pins.tcl flow/scripts/supply_connect.tcl \
-	flow/scripts/place_check.tcl
-cts_inputs       =
-route_inputs     = flow/scripts/reserved_tracks.tcl
-final_inputs     = flow/scripts/final_rc.tcl
+place_inputs     = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
+	flow/scripts/supply_connect.tcl flow/scripts/place_check.tcl
+cts_inputs       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	flow/scripts/stage_report.tcl
+route_inputs     = flow/scripts/reserved_tracks.tcl flow/scripts/route_check.tcl
+final_inputs     = flow/scripts/final_rc.tcl flow/scripts/final_check.tcl
 
 # The lines of one settings group of the flow configuration
 section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(CONFIG)
@@ -95,6 +96,36 @@ check-floorplan:
 picture:
 	PICTURE_DATABASE=$(RESULTS)/3_place.odb PICTURE_FILE=$(WORK)/placed.png QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash -gui flow/scripts/picture.tcl
+
+# Checks that sign-off does not make: a four-state run of the RTL, scan
+# shift through the stitched netlist, the reserved M7 tracks in the routed
+# database and the GDS, and the SLVT share. FOUR_STATE_ARGS=+no_reset shows
+# the four-state check fail.
+CHECKS     ?= $(BUILD)/checks
+PYTHON_EXE ?= python3
+
+.PHONY: four-state scan-shift reserved-tracks slvt-share checks
+four-state:
+	OUT=$(CHECKS)/four_state scripts/four_state.sh $(FOUR_STATE_ARGS)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.v --out $(CHECKS)/scan_shift
+
+reserved-tracks:
+	status=0; \
+	openroad -python -no_splash scripts/check_reserved_tracks.py $(RESULTS)/6_final.odb || status=1; \
+	$(PYTHON_EXE) scripts/check_reserved_tracks.py $(RESULTS)/6_final.gds || status=1; \
+	exit $$status
+
+slvt-share:
+	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+
+checks:
+	status=0; \
+	for check in four-state scan-shift reserved-tracks slvt-share; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # Everything runs, so that one landing shows every failure; the checks on
 # the placed database wait for a placement that passed.

@@ -64,6 +64,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -76,9 +78,35 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
+export PRE_CTS_TCL  = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Timing is repaired in POST_CTS_TCL instead, once the banks hang on the
+# tree and the constraints are read again with propagated clocks
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+
+# The banks' lead over their launching registers at FF, in ps: the 40 ps
+# that their input hold needs, and 10 ps for the routed tree
+export BANK_CLOCK_ADVANCE = 50
+
+# Hold is repaired to 10 ps (the SDC's unit) here and at global routing. It
+# covers extracted against estimated wires, and the 4 to 6 ps that flat
+# timing at the NPU level loses inside a block.
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reserved_tracks.tcl
 
+# Detailed routing starts only when global routing leaves setup within
+# 40 ps and hold within 5 ps of closure
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
+export ROUTE_SETUP_LIMIT = 40
+export ROUTE_HOLD_LIMIT  = 5
+
 # Finishing
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_check.tcl
+
+# The fakeram views come without layout
+export GDS_ALLOW_EMPTY = fakeram.*

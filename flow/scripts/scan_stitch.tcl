@@ -62,7 +62,7 @@ proc split_even {items parts} {
 # alternately west to east and back. An even number of stripes starts and
 # ends the chain on the region's west side.
 proc serpentine {items} {
-  global dbu
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set ys [lmap item $items {lindex $item 1}]
   set top [tcl::mathfunc::max {*}$ys]
   set bottom [tcl::mathfunc::min {*}$ys]
