@@ -5,11 +5,12 @@ One row for each run that decided something. Slack is at SS (setup) and FF
 (hold), with the SDC's derates and uncertainty. Record files hold the
 diagnosis and the figures before and after.
 
-======  =======  ===============  ========  =========  =========  ========  =====  ==============  ============================
+======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================
 Run     Commit   Stage reached    WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)      Record
-======  =======  ===============  ========  =========  =========  ========  =====  ==============  ============================
+======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================
 R01     ca3216d  synthesis        n/a       n/a        n/a        n/a       n/a    19,257 cells    ``r01_trial_synthesis.rst``
                                                                                    and SRAMs
 R02a    ca3216d  placement        -89.0     -69,776    -19.3      n/a       n/a    42,493 core     ``r02_placement.rst``
 R02     33c3a59  placement        +92.0     0          -19.3      n/a       n/a    42,493 core     ``r02_placement.rst``
-======  =======  ===============  ========  =========  =========  ========  =====  ==============  ============================
+R03     c1ca894  global route     +19.2     0          +10.0      0         n/a    42,493 core     ``r03_clock_tree_global_route.rst``
+======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -17,16 +17,18 @@ The placed block (run R02), 178.4 x 248.4 um.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +92.0 ps WNS after placement, estimated parasitics, no clock tree | R02, 33c3a59 |
-| hold at FF | met | not judged yet (no clock tree); -19.3 ps with ideal clocks | R02, 33c3a59 |
+| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +19.2 ps WNS after the clock tree and global route, estimated parasitics (+92.0 ps after placement) | R03, c1ca894 (R02) |
+| hold at FF | met | +10.0 ps after global route, with 6,295 hold buffers | R03, c1ca894 |
+| SRAM clock lead at FF | at least 40 ps | 56.2 ps, least of the eight banks | R03, c1ca894 |
+| port register clock arrivals | within 5% (44 ps) of their mean | 25.9 ps at SS | R03, c1ca894 |
 | WS pass of 256 vectors | at most 300 cycles | 289 cycles | bench `ws`, 3437e9d |
 | bank read address to PE(0,0) | at most 4 cycles | 4 | bench `ws`, 3437e9d |
 | bypass across four PEs | 1 cycle | 1 | bench `split`, 3437e9d |
 | MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained over the workload's chains | bench `workload`, 3437e9d |
 | starting utilization, aspect | 46%, about 1.4:1 | 45.8%, 1.402 (core 174.1 x 244.1 um) | R02, 33c3a59 |
-| SLVT share | at most 35% | 30.8% of placed cells | R02, 33c3a59 |
+| SLVT share | at most 35% | 27.8% of cells after global route | R03, c1ca894 |
 | static IR drop | at most 3% per rail | flow estimate 2.2% (VDD); sign-off not run | R02, 33c3a59 |
-| reserved M7 tracks | no routed shape | not routed yet | |
+| reserved M7 tracks | no routed shape | blocked before global route; the check waits for the routed database | |
 | line and branch coverage | 90% | 99.75%, 99.68% | signoff, 3437e9d |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff, 3437e9d |
 
@@ -39,10 +41,13 @@ holds them there: `signoff run --only lock,design,bench,mutants` passes,
 failure, and the floorplan check passes. The trial synthesis chose
 `ROWS` = 3 (run R01). RTL is not frozen yet.
 
-Open: scan chain stitching, the clock trees with the SRAM clock advance,
-routing, GDS, the full sign-off run and the project's own checks after
-routing. The placed floorplan also leaves the weight banks' registers away
-from their pins (run R02).
+The nine scan chains, the clock trees with the SRAM clock lead and global
+routing (no overflow) are in place (run R03). Open: detailed routing, GDS,
+the full sign-off run and the project's own checks on the routed block, and
+two weak points that the next runs must fix: the 6,000 hold buffers that
+the tree's skew and the location-ordered chains call for (R03), and the
+weight banks' registers, which the placer leaves away from their pins
+(R02).
 
 ## Building
 
