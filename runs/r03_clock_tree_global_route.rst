@@ -62,5 +62,15 @@ often sit on different branches of the tree. Ordering each chain within a
 clock gate's group, and balancing the gated branches more tightly, are the
 fixes planned for the next run.
 
-Not checked in this run: detailed routing, extraction, GDS and the
+Detailed routing was still running when this record was written, on 8
+threads and about 28 GB of memory. The router's own counts so far::
+
+    [INFO DRT-0199]   Number of violations = 23693.      (iteration 0, 15 minutes)
+        Completing 70% with 12424 violations.           (iteration 1, 16 minutes)
+
+These are the first two passes, whose counts normally fall by an order of
+magnitude each. Whether it converges, and where the last violations sit,
+is the next record's to say.
+
+Not checked in this run: the routed result, extraction, GDS and the
 sign-off run, which follow.
