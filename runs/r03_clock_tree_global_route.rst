@@ -68,9 +68,9 @@ threads and about 28 GB of memory. The router's own counts so far::
     [INFO DRT-0199]   Number of violations = 23693.      (iteration 0, 15 minutes)
         Completing 70% with 12424 violations.           (iteration 1, 16 minutes)
 
-These are the first two passes, whose counts normally fall by an order of
-magnitude each. Whether it converges, and where the last violations sit,
-is the next record's to say.
+These are the first two passes of the router and no verdict on the route.
+Whether it converges, and where the last violations sit, is the next
+record's to say.
 
 Not checked in this run: the routed result, extraction, GDS and the
 sign-off run, which follow.
