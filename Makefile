@@ -35,7 +35,8 @@ place_inputs     = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
 	flow/scripts/supply_connect.tcl flow/scripts/place_check.tcl
 cts_inputs       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 	flow/scripts/stage_report.tcl
-route_inputs     = flow/scripts/reserved_tracks.tcl flow/scripts/route_check.tcl
+route_inputs     = flow/scripts/route_pre.tcl flow/scripts/reserved_tracks.tcl \
+	flow/scripts/route_check.tcl
 final_inputs     = flow/scripts/final_rc.tcl flow/scripts/final_check.tcl
 
 # The lines of one settings group of the flow configuration

@@ -96,11 +96,13 @@ export BANK_CLOCK_ADVANCE = 50
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/reserved_tracks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_pre.tcl
 
-# Detailed routing starts only when global routing leaves setup within
-# 40 ps and hold within 5 ps of closure
+# Input port paths are held to 30 ps of hold after global routing, and
+# detailed routing starts only when setup is within 40 ps and hold within
+# 5 ps of closure
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_check.tcl
+export PORT_HOLD_MARGIN  = 30
 export ROUTE_SETUP_LIMIT = 40
 export ROUTE_HOLD_LIMIT  = 5
 

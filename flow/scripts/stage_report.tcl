@@ -166,7 +166,7 @@ proc write_stage_report {stage} {
     }
   }
 
-  # Cells as the placement check counts them
+  # Cells as the placement check counts them, fill and decap cells aside
   set core [$block getCoreArea]
   set used 0.0
   set cells 0
@@ -174,6 +174,7 @@ proc write_stage_report {stage} {
   set groups {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     incr cells
