@@ -34,7 +34,7 @@ floorplan_inputs = flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 place_inputs     = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
 	flow/scripts/supply_connect.tcl flow/scripts/place_check.tcl
 cts_inputs       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
-	flow/scripts/stage_report.tcl
+	flow/scripts/scan_reorder.tcl flow/scripts/stage_report.tcl
 route_inputs     = flow/scripts/route_pre.tcl flow/scripts/reserved_tracks.tcl \
 	flow/scripts/route_check.tcl
 final_inputs     = flow/scripts/final_rc.tcl flow/scripts/final_check.tcl

@@ -121,6 +121,10 @@ foreach bank $banks count $stages {
     $count [expr {$advance * 1e12}] [get_full_name $register]]
 }
 
+# Scan chains by clock leaf, before hold is repaired
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # Timing repair on the final tree
 repair_timing_helper
 detailed_placement
