@@ -38,9 +38,10 @@ cts_inputs       = flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
 route_inputs     = flow/scripts/route_pre.tcl flow/scripts/reserved_tracks.tcl \
 	flow/scripts/route_check.tcl
 final_inputs     = flow/scripts/final_rc.tcl flow/scripts/final_check.tcl
+eco_inputs       = flow/scripts/eco.tcl
 
 # The lines of one settings group of the flow configuration
-section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(CONFIG)
+section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing|ECO)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(CONFIG)
 
 # A stage runs again when the hash of its inputs changes, or when its database
 # is missing. The key holds that hash and the done stamp the hash it was last
@@ -70,14 +71,37 @@ $(eval $(call stage,cts,place,Clock tree,4_cts.odb,do-cts))
 $(eval $(call stage,route,cts,Routing,5_route.odb,do-route))
 $(eval $(call stage,final,route,Finishing,6_final.odb,do-final do-gds))
 
+# ECO on the routed database, as FLOW_VARIANT eco: the script writes the
+# edited database as eco's 6_1_fill, and the flow's last steps make its
+# report, netlist and GDS. Sign-off reads eco's results.
+ECO_RESULTS := $(WORK)/results/asap7/lodgepole/eco
+
+$(STAMPS)/eco.key: $(STAMPS)/final.key FORCE
+	@{ cat $(STAMPS)/final.key; $(call section,ECO); cat $(eco_inputs); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $@ $(STAMPS)/eco.done; then touch -r $(STAMPS)/eco.done $@; fi
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE)
+	rm -rf $(ECO_RESULTS) $(WORK)/objects/asap7/lodgepole/eco
+	mkdir -p $(ECO_RESULTS)
+	cp -r $(WORK)/objects/asap7/lodgepole/base $(WORK)/objects/asap7/lodgepole/eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@cp $< $@
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
 # Run one stage again from the database of the stage before
 redo-%:
 	rm -f $(STAMPS)/$*.done
 	$(MAKE) $*
 
-# Sign-off's own checks: lock, design, bench and mutants, and the early run
-# on the placed database (constraints and taps). Coverage joins at RTL freeze.
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Sign-off's own checks: lock, design, bench, mutants and coverage (since
+# RTL freeze), and the early run on the placed database (constraints and
+# taps)
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: bench
 bench:
@@ -126,6 +150,18 @@ checks:
 	for check in four-state scan-shift reserved-tracks slvt-share; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	exit $$status
+
+# The whole level from the checkout: every stage, the ECO, the full
+# sign-off run on the ECO's results and the own checks. Both verdicts are
+# kept, and the target fails unless both passed.
+SIGNOFF_RESULTS ?= $(ECO_RESULTS)
+
+.PHONY: signoff
+signoff: eco
+	status=0; \
+	signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory checks RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	exit $$status
 
 # Everything runs, so that one landing shows every failure; the checks on

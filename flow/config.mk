@@ -112,3 +112,12 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_check.tcl
 
 # The fakeram views come without layout
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# ECO
+#
+# The routed block is extracted, and endpoints below 5 ps of hold get
+# buffers. Slew and capacitance keep 10% of their limits, since the
+# extracted wires are final.
+export ECO_RESULTS_DIR   = $(WORK_HOME)/results/asap7/lodgepole/eco
+export ECO_HOLD_MARGIN   = 5
+export ECO_SLEW_MARGIN   = 10

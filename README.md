@@ -59,10 +59,13 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: design and bench checks, the flow through global placement, the early sign-off run and the floorplan check |
-| `make bench` | `signoff run signoff/lodgepole.toml --only lock,design,bench` |
+| `make ci` | the test command: design, bench, mutant and coverage checks, the flow through global placement, the early sign-off run and the floorplan check |
+| `make bench` | `signoff run signoff/lodgepole.toml --only lock,design,bench,mutants,coverage` |
 | `make place` | synthesis, floorplan, power grid and placement |
-| `make signoff` | every stage to GDS, the full sign-off run and the project's own checks |
+| `make final` | every stage to the routed database and its GDS |
+| `make eco` | the ECO stage on the routed database (FLOW_VARIANT `eco`) |
+| `make signoff` | every stage to GDS, the ECO, the full sign-off run on the ECO's results and the project's own checks (`make checks`) |
+| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks, SLVT share |
 
 `build/` holds every result. Stages rerun when the content of their inputs
 changes.
