@@ -58,8 +58,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}] \
-  -allow_setup_violations -hold_buffer_cell [lindex $::env(HOLD_BUF_CELL) 0]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells move
 set changed {}
