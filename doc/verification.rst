@@ -64,10 +64,21 @@ Listed misses and weaknesses
 ----------------------------
 
 * Mutant 9 of the default draw (``lp_drain_port.sv``, the bank compare of
-  a drain read stuck at 1 for O0) survives. It adds a read of O0 at the same
-  address while O1 drains. A write to O0 in that cycle still happens, and a
-  partial-sum read wins the address mux, so no port shows a difference in
-  any of the twelve runs.
+  a drain read stuck at 1 for O0) survives, and no port can show it. While
+  O1 drains, every drain read also reads O0 at the same address, and that
+  word lands in the O0 read register at the same edge as the O1 word.
+  Nothing uses the register then. No pass may start on O1 while O1 waits or
+  drains, so in that time the array only writes O0 and reads no partial
+  sums from it, and a write in the same cycle wins the request mux as
+  before. The drain port reads the O0 register only for an O0 word in its
+  read slot, and the spare register copies that word at every landing,
+  whatever the bank of the landing word, so the word keeps its old value.
+  Any later read of O0 loads the register again before it is used. The
+  sign-off proof stops undecided after eight cycles. In a scratch
+  comparison, not kept in the repository, we compared every port cycle by
+  cycle with and without the mutant over the twelve runs, and over
+  the queue and frames runs with the drain port stalled 40 to 80% of cycles
+  (36 runs, 48 landings onto a waiting O0 word), and found no difference.
 * Lines 55 and 56 of ``lp_latency_monitor.sv`` (the bypass count going past
   one) are never reached, because the bypass latency is one cycle.
 * A reset pulse shorter than about 14 ns was seen, in a unit testbench, to
