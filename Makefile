@@ -154,13 +154,15 @@ checks:
 
 # The whole level from the checkout: every stage, the ECO, the full
 # sign-off run on the ECO's results and the own checks. Both verdicts are
-# kept, and the target fails unless both passed.
+# kept, and the target fails unless both passed. The run's figures go to
+# runs/signoff.csv, to be committed with the run's record.
 SIGNOFF_RESULTS ?= $(ECO_RESULTS)
+SIGNOFF_ARGS    ?= --record
 
 .PHONY: signoff
 signoff: eco
 	status=0; \
-	signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff || status=1; \
+	signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	exit $$status
 

@@ -115,9 +115,12 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # ECO
 #
-# The routed block is extracted, and endpoints below 5 ps of hold get
-# buffers. Slew and capacitance keep 10% of their limits, since the
-# extracted wires are final.
+# The routed block is extracted. It is repaired when setup, slew or
+# capacitance misses or hold is below 2 ps, which covers the 0.2 ps by which
+# this extraction read R04's hold better than sign-off. Endpoints are then
+# repaired to 5 ps of hold, and slew and capacitance keep 10% of their
+# limits.
 export ECO_RESULTS_DIR   = $(WORK_HOME)/results/asap7/lodgepole/eco
+export ECO_HOLD_TRIGGER  = 2
 export ECO_HOLD_MARGIN   = 5
 export ECO_SLEW_MARGIN   = 10

@@ -21,108 +21,81 @@ proc eco_extract {name} {
   }
 }
 
-proc eco_summary {label} {
-  set line $label
+# Worst setup and hold over both corners, in ps, and the electrical misses
+proc eco_figures {} {
+  set setup 1e9
+  set hold 1e9
   foreach scene {slow fast} {
     set corner [sta::find_scene $scene]
-    append line [format " | %s setup %.1f ps, hold %.1f ps" $scene \
-      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+    set setup [expr {min($setup, [sta::worst_slack_scene $corner max] * 1e12)}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $corner min] * 1e12)}]
   }
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  append line " | $slew slew and $cap capacitance violations"
-  puts "ECO: $line"
+  return [list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 eco_extract 7_eco_before
-eco_summary "routed"
+lassign [eco_figures] setup hold slews caps
+puts [format "ECO: routed block, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+  $setup $hold $slews $caps]
 
-# Cells and connections before the edits, to find what moved or changed
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && $slews == 0 && $caps == 0} {
+  puts "ECO: nothing to repair, the routed block is kept as it is"
+} else {
+  # Edits on the extracted timing: slew and capacitance first, then setup,
+  # then hold to ECO_HOLD_MARGIN (ps)
+  set cells_before [llength [$block getInsts]]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  dict set pins_before [$net getName] [lsort $pins]
-}
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Edits on the extracted timing: slew and capacitance first, then setup,
-# then hold to ECO_HOLD_MARGIN (ps)
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin 0 -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Only new and resized cells move
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+  # Only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-  } else {
-    lappend changed $inst
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+  detailed_placement
+  foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-}
+  global_route -end_incremental
 
-# Wires of every net whose pins changed or moved are routed again
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    dict set moved $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set pins {}
-  set touched 0
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    lappend pins $inst_name/[[$iterm getMTerm] getName]
-    if {[dict exists $moved $inst_name]} {
-      set touched 1
-    }
-  }
-  set name [$net getName]
-  if {!$touched && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $pins])} {
-    set touched 1
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
+  # Every signal wire is routed again from the updated guides. Routing only
+  # the edited nets on top of the routed block left the router with close to
+  # a million violations in its first pass, so the whole block is routed
+  # again, as in the route stage.
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
+  puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells more, $rerouted nets routed again"
+
+  set route_args {}
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  eco_extract 7_eco_after
+  lassign [eco_figures] setup hold slews caps
+  puts [format "ECO: after the repair, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+    $setup $hold $slews $caps]
 }
-puts "ECO: [llength $changed] new or resized cells, [dict size $moved] placed again, $rerouted nets routed again"
-global_route -end_incremental
-
-# Detailed routing of the edited nets, with the flow's settings
-set route_args {}
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1 {*}$route_args
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-eco_extract 7_eco_after
-eco_summary "after the ECO"
 
 write_db $eco_dir/6_1_fill.odb
 write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
