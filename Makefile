@@ -27,8 +27,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE="$(abspath $(SDC_FILE))" \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-# Stage inputs besides the stage before
-synth_inputs     = design.json $(VERILOG_FILES) $(SDC_FILE)
+# Stage inputs besides the stage before. Synthesis reads only the design
+# description's flow fields, so a change to the bench's runs leaves it be.
+design_flow_fields = python3 -c "import json; d = json.load(open('design.json')); \
+	print(json.dumps({k: d[k] for k in ('top', 'files', 'inc', 'macros', 'platform', 'flow')}, sort_keys=True))"
+synth_inputs     = $(VERILOG_FILES) $(SDC_FILE)
 floorplan_inputs = flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/pdn.tcl
 place_inputs     = flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
@@ -51,7 +54,7 @@ section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Fin
 define stage
 $(STAMPS)/$(1).key: $(if $(2),$(STAMPS)/$(2).key) FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2).key;,openroad -version; yosys -V; echo "$(DONT_USE)";) \
+	@{ $(if $(2),cat $(STAMPS)/$(2).key;,openroad -version; yosys -V; echo "$(DONT_USE)"; $(design_flow_fields);) \
 	   $$(call section,$(3)); cat $$(or $$($(1)_inputs),/dev/null); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 	@if cmp -s $$@ $(STAMPS)/$(1).done; then touch -r $(STAMPS)/$(1).done $$@; fi

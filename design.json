@@ -64,7 +64,7 @@
       "+test=split",
       "+test=chain",
       "+test=ports",
-      "+test=queue",
+      "+test=queue,handover",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=frames",

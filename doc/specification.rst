@@ -307,10 +307,12 @@ Scan
 
 Flip-flops are swapped to ``SDFHx*`` after synthesis and stitched by
 location after global placement into nine chains: eight on ``clk`` and one
-on ``ring_clk``. No chain ends on a synchronizer's first stage, and the
-reset synchronizers are left off the chains. ``SDFHx1`` has only the QN
-output, so a chain inverts at every stage, and the shift check accounts for
-that.
+on ``ring_clk``. Once the clock tree is built, each chain is reordered to
+visit its flops leaf by leaf of the tree, because a shift path between two
+leaves needs a hold buffer at FF and one within a leaf almost never does.
+No chain ends on a synchronizer's first stage, and the reset synchronizers
+are left off the chains. ``SDFHx1`` has only the QN output, so a chain
+inverts at every stage, and the shift check accounts for that.
 
 Floorplan
 ---------

@@ -32,6 +32,8 @@ Run             What it checks
                 beats that write nothing
 ``queue``       four queued, a fifth dropped as full, starts ahead, during a run and before
                 the descriptor crossed (SR5)
+``handover``    queued drains of alternate banks with ``drain_ready`` low in 40 to 80% of
+                cycles, so that the next bank is done while the one before still drains
 ``core_reset``  ``rst_n`` in mid-traffic between edges, flags low at once (DR2), queue empty
                 after (DR1), a frame cut by the reset dropped (SR6), access in the first cycle
 ``ring_reset``  ``ring_rst_n`` in mid-frame while a chain runs (DR1, SR4, SR6), the cut frame
@@ -42,6 +44,14 @@ Run             What it checks
 ``random``      fifteen random descriptors, including a sweep of every edge position over all
                 six banks and descriptors with 1,089 and 129 passes
 ==============  ============================================================================
+
+Sign-off allows twelve runs, so ``handover`` runs after ``queue`` in the
+same simulation (``+test=queue,handover``), each from its own reset. It
+sends the queue case's five descriptors in sixteen batches of four or three,
+each queued before its grants. Every beat is compared with the model as in
+the other runs, and the run also checks that a bank is written again only
+after its drain has ended. It fails unless at least six hand-overs are seen
+in each direction (seed 1 gives 15 from O0 to O1 and 12 from O1 to O0).
 
 Results
 -------
