@@ -43,12 +43,12 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && $slews == 0 && $caps == 
 } else {
   # Edits on the extracted timing: slew and capacitance first, then setup,
   # then hold to ECO_HOLD_MARGIN (ps)
+  remove_fillers
   set cells_before [llength [$block getInsts]]
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin 0 -skip_pin_swap
