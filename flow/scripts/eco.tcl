@@ -38,8 +38,14 @@ lassign [eco_figures] setup hold slews caps
 puts [format "ECO: routed block, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
   $setup $hold $slews $caps]
 
+# Extraction reorders the wires of the database it reads, and the GDS of
+# such a database lost 14 short M2 wires. The database is therefore never
+# written after an extraction: an unchanged block is copied, and an edited
+# one is written before it is extracted again.
 if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && $slews == 0 && $caps == 0} {
   puts "ECO: nothing to repair, the routed block is kept as it is"
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $eco_dir/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_dir/6_1_fill.sdc
 } else {
   # Edits on the extracted timing: slew and capacitance first, then setup,
   # then hold to ECO_HOLD_MARGIN (ps)
@@ -91,11 +97,11 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_TRIGGER) && $slews == 0 && $caps == 
   global_connect
   check_placement
 
+  write_db $eco_dir/6_1_fill.odb
+  write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+
   eco_extract 7_eco_after
   lassign [eco_figures] setup hold slews caps
   puts [format "ECO: after the repair, setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
     $setup $hold $slews $caps]
 }
-
-write_db $eco_dir/6_1_fill.odb
-write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
