@@ -155,6 +155,22 @@ checks:
 	done; \
 	exit $$status
 
+# Hand-off views of the ECO's results in $(BUILD)/views: Liberty for each
+# corner, each written in a session of its own, the abstract LEF, and the
+# GDS, netlist, SPEF and SDC
+VIEWS_SOURCE ?= $(ECO_RESULTS)
+VIEWS_DIR    := $(WORK)/views
+
+.PHONY: views
+views:
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	for kind in gds v spef; do cp $(VIEWS_SOURCE)/6_final.$$kind $(VIEWS_DIR)/lodgepole.$$kind; done
+	cp $(VIEWS_SOURCE)/6_1_fill.sdc $(VIEWS_DIR)/lodgepole.sdc
+	ls -l $(VIEWS_DIR)
+
 # The whole level from the checkout: every stage, the ECO, the full
 # sign-off run on the ECO's results and the own checks. Both verdicts are
 # kept, and the target fails unless both passed. The run's figures go to

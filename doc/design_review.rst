@@ -33,8 +33,8 @@ DR6    A chain of two 256-vector passes waits about 225 cycles for the       min
                                                                                        specification gives the sustained rate for each chain length.
 DR7    The transposer cannot send a block before its eighth row, so a        minor     The drain path is budgeted at 12 cycles, about 291 cycles in all.   bench ``ws``
        transposing 256-vector pass ends near cycle 292, not 287.                       No register stage may be added without a new budget.                (``ws_pass_cycles``)
-DR8    A 50 ps SRAM clock advance at SS is about 29 ps at FF, which misses   minor     The advance is specified at FF, at least 40 ps there.               signoff hold at FF, clock
-       the macros' 50 ps hold by about 4 ps after derate.                                                                                                  tree run record
+DR8    A 50 ps SRAM clock advance at SS is about 29 ps at FF, which misses   minor     The advance is specified at FF, at least 40 ps there.               signoff ``slack`` (hold at
+       the macros' 50 ps hold by about 4 ps after derate.                                                                                                  FF), runs R03 and R07
 =====  ====================================================================  ========  ==================================================================  ==============================
 
 Second review
@@ -53,7 +53,7 @@ SR3    A 3 x 3 convolution needs pixel offsets 0, 1, 2, 18, 19, 20, ...      ser
        between passes and a jump every 16 pixels within a pass, which one              with a stride each on byte addresses, so a lane offset is a           reference model self-test
        base step and one stride cannot give.                                           stride too.
 SR4    ``ring_rst_n`` falls just before a ``clk`` edge, and its copy in the  serious   The copy that the other domain's running logic uses passes a          bench ``ring_reset``,
-       core domain changes between edges inside the running sequencer.                 synchronizer on both edges, and the synchronized pointer passes    `  `core_reset``
+       core domain changes between edges inside the running sequencer.                 synchronizer on both edges, and the synchronized pointer passes       ``core_reset``
                                                                                        one register more, so the copy is seen first.
 SR5    D2 crosses the queue just after D1 finishes, and the NPU's second     serious   ``start`` grants are counted, up to 15. A grant waits for a           bench ``queue``
        ``start`` came while D1 ran. If it is dropped, D2 never runs.                   descriptor, and a descriptor waits for a grant.

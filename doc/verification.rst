@@ -56,8 +56,9 @@ in each direction (seed 1 gives 15 from O0 to O1 and 12 from O1 to O0).
 Results
 -------
 
-From ``signoff run signoff/lodgepole.toml --only design,bench`` and
-``--only coverage,mutants`` on the RTL at commit 3437e9d:
+From the full sign-off run of the release build (run R07, bench and RTL
+at commit 944af3d), which also ran every bench run on the routed netlist
+(``gatesim``, 24 items passed) and found the same figures:
 
 ==============================  ====================================
 Figure                          Result

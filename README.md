@@ -9,45 +9,67 @@ descriptor queue loaded over a daisy-chained configuration ring. It is a
 flat ASAP7 hard macro for a core clock of 1.125 GHz (889 ps at SS, 0.63 V,
 100 C).
 
-![Placed block: operand banks along the south edge, output banks along the north edge, the logic between them](runs/r02_placed.png)
+![Routed block: operand banks along the south edge, output banks along the north edge, the logic and its wires between them](runs/r07_routed.png)
 
-The placed block (run R02), 178.4 x 248.4 um.
+The routed block (run R07, the flow's own picture of the routing), 178.4 x
+248.4 um.
 
 ## Targets and results
 
+Figures of the release build R07 come from its sign-off run unless the row
+says otherwise. Paths through the SRAMs are estimates, since the SRAMs have
+typical timing views only.
+
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +19.2 ps WNS after the clock tree and global route, estimated parasitics (+92.0 ps after placement) | R03, c1ca894 (R02) |
-| hold at FF | met | +10.0 ps after global route, with 6,295 hold buffers | R03, c1ca894 |
-| SRAM clock lead at FF | at least 40 ps | 56.2 ps, least of the eight banks | R03, c1ca894 |
-| port register clock arrivals | within 5% (44 ps) of their mean | 25.9 ps at SS | R03, c1ca894 |
-| WS pass of 256 vectors | at most 300 cycles | 289 cycles | bench `ws`, 3437e9d |
-| bank read address to PE(0,0) | at most 4 cycles | 4 | bench `ws`, 3437e9d |
-| bypass across four PEs | 1 cycle | 1 | bench `split`, 3437e9d |
-| MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained over the workload's chains | bench `workload`, 3437e9d |
+| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +19.0 ps WNS, extracted | R07, 7b81ef3 |
+| hold at every corner | met | +6.1 ps WNS (FF) | R07, 7b81ef3 |
+| slew, capacitance | Liberty and sign-off limits | met in both modes at every corner | R07, 7b81ef3 |
+| SRAM clock lead at FF | at least 40 ps | 49.1 ps, least of the eight banks (flow report) | R07, 7b81ef3 |
+| port register clock arrivals | within 5% (44 ps) of their mean | 11.4 ps at SS (flow report); sign-off `clocks` passes | R07, 7b81ef3 |
+| WS pass of 256 vectors | at most 300 cycles | 289 cycles | bench `ws`, R07 |
+| bank read address to PE(0,0) | at most 4 cycles | 4 | bench `ws`, R07 |
+| bypass across four PEs | 1 cycle | 1 | bench `split`, R07 |
+| MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained over the workload's chains | bench `workload`, R07 |
 | starting utilization, aspect | 46%, about 1.4:1 | 45.8%, 1.402 (core 174.1 x 244.1 um) | R02, 33c3a59 |
-| SLVT share | at most 35% | 27.8% of cells after global route | R03, c1ca894 |
-| static IR drop | at most 3% per rail | flow estimate 2.2% (VDD); sign-off not run | R02, 33c3a59 |
-| reserved M7 tracks | no routed shape | blocked before global route; the check waits for the routed database | |
-| line and branch coverage | 90% | 99.75%, 99.68% | signoff, 3437e9d |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff, 3437e9d |
+| die outline | fixed at RTL freeze | 178.416 x 248.400 um, 44,319 um2 | R02 to R07 |
+| SLVT share | at most 35% | 28.96% of 74,031 cells (`make checks`) | R07, 7b81ef3 |
+| static IR drop | at most 3% per rail | 1.92% VSS, 1.82% VDD, with the stated SRAM powers | R07, 7b81ef3 |
+| reserved M7 tracks | no routed shape | none of 33,059 M7 shapes in the database or the GDS (`make checks`) | R07, 7b81ef3 |
+| DRC, LVS | no class of error beyond a stock block's | pass: no marker outside the 17 rules that stock blocks also break, on 90 of 450 windows; GDS metal traced to every pin | R07, 7b81ef3 |
+| line and branch coverage | 90% | 99.75%, 99.68% | R07, 944af3d |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | R07, 944af3d |
+| power over the workload | estimate | 118.2 mW, SRAMs from their Liberty and stated figures | R07, 7b81ef3 |
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the testbench
-and the flow through global placement are complete at full size, and CI
-holds them there: `signoff run --only lock,design,bench,mutants` passes,
-`signoff run --early` on the placed database gives SIGNOFF PARTIAL with no
-failure, and the floorplan check passes. The trial synthesis chose
-`ROWS` = 3 (run R01). RTL is not frozen yet.
+The design is signed off. `make signoff` in a clean clone (run R07) gave
+`SIGNOFF PASS lodgepole: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, in both modes (func and scan) at the
+slow, typical and fast corners, and the project's own checks passed.
+`signoff/pending` holds no row. The `signoff` command is needed to judge
+the block, and only its SIGNOFF PASS counts as sign-off.
 
-The nine scan chains, the clock trees with the SRAM clock lead and global
-routing (no overflow) are in place (run R03). Open: detailed routing, GDS,
-the full sign-off run and the project's own checks on the routed block, and
-two weak points that the next runs must fix: the 6,000 hold buffers that
-the tree's skew and the location-ordered chains call for (R03), and the
-weight banks' registers, which the placer leaves away from their pins
-(R02).
+RTL freeze is declared at commit ca3216d: the RTL has not changed since,
+and no run since has called for a change. The die outline fixed with it is
+178.416 x 248.400 um (44,319 um2), with a core of 174.096 x 244.080 um.
+Coverage is part of CI from the freeze on.
+
+The release build R07 was made with `make signoff` from a clean clone:
+scan chains stitched by location and reordered by clock leaf once the tree
+is built (R06), clock trees with the SRAM clock lead (DR8), repair at both
+corners with the port hold buffers and margins of R05, detailed routing to
+0 violations, and the ECO stage, which found nothing to repair. The ECO's
+repair path, which routes the whole block again from updated guides, was
+run on R04's routed block through its edits (13 buffers for slew and 40 for
+hold); that block's routing and sign-off had not finished when this was
+written.
+
+Known weak points: the placer leaves the weight banks' registers away from
+their pins and the north-west of the core nearly empty (R02), and 2,830
+hold buffers remain, about half of them on the 1,518 places where a scan
+chain moves from one clock leaf to the next (R06). The testbench's listed
+misses are in `doc/verification.rst`.
 
 ## Building
 
@@ -66,6 +88,7 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 | `make eco` | the ECO stage on the routed database (FLOW_VARIANT `eco`) |
 | `make signoff` | every stage to GDS, the ECO, the full sign-off run on the ECO's results and the project's own checks (`make checks`) |
 | `make checks` | four-state run, scan shift through every chain, reserved M7 tracks, SLVT share |
+| `make views` | hand-off views in `build/flow/views`: Liberty at the slow and fast corners (each from a session of its own), abstract LEF, GDS, netlist, SPEF and SDC |
 
 `build/` holds every result. Stages rerun when the content of their inputs
 changes.
