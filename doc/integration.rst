@@ -1,0 +1,72 @@
+Lodgepole-SA integration notes
+==============================
+
+Lodgepole-SA is delivered as a flat hard macro of 178.416 x 248.400 um
+(44,319 um2). It was signed off in run R07, and ``make views`` writes its
+hand-off views from that run's results into ``build/flow/views``.
+
+Views
+-----
+
+=========================  ===============================================================================
+File                       Contents
+=========================  ===============================================================================
+``lodgepole.gds``          layout, with empty cells in place of the SRAMs, which have no layout in the kit
+``lodgepole.lef``          abstract with the pins and the obstructions of every layer used
+``lodgepole_slow.lib``     timing model at SS (0.63 V, 100 C), functional mode
+``lodgepole_fast.lib``     timing model at FF, functional mode
+``lodgepole.v``            routed netlist, fill and tap cells left out
+``lodgepole.spef``         extracted parasitics
+``lodgepole.sdc``          the constraints that the flow closed the block with
+=========================  ===============================================================================
+
+Each Liberty file is written in a session with only its own corner loaded,
+because a fast view written alongside the slow one takes the slow clock to
+output and hides hold misses at the NPU level. The views leave out the
+NPU's driving cell on the inputs, which the timing model would otherwise
+add to every arc. The SRAMs have typical timing views only, so every arc
+through them is an estimate.
+
+Pins and layers
+---------------
+
+The fill port's 142 pins are on the south edge, the drain port's 131 on the
+north edge, and the clocks, resets, ring, start, done and scan pins (43) on
+the west edge. Signals are routed on M2 to M7. The supply pins are 48 VDD
+and 48 VSS straps on M9, and the top level must connect to all of them,
+since the IR drop (1.92%, R07) was computed with every strap fed. Every
+third M7 track over the block is left free for the NPU's streams, and no
+shape of the block lies on one.
+
+Clocks
+------
+
+The clock tree latency that the timing models carry for a rising edge is
+listed below (ps). The earliest sinks are the SRAM clock pins, which lead
+their registers on purpose (DR8).
+
+============  ============================  ============================
+Clock         SS, earliest / latest sink    FF, earliest / latest sink
+============  ============================  ============================
+``clk``       223 / 379                     143 / 237
+``ring_clk``  205 / 229                     125 / 142
+============  ============================  ============================
+
+The registers behind the ports are within 11.4 ps of their mean arrival
+at SS (363 ps for ``clk``, 267 ps for ``ring_clk``). The port budgets of the
+interface document count from that mean.
+
+Test and reset
+--------------
+
+``scan_en`` must be held low in functional operation. In shift it is held
+high, and nine chains run from ``scan_in[k]`` to ``scan_out[k]``: eight of
+1,317 or 1,318 flops on ``clk`` and one of 3,051 flops on ``ring_clk``.
+Every stage inverts, since the scan flop has only an inverted output, so a
+pattern shifted through ``n`` flops arrives with every other bit flipped.
+The order of the flops on each chain is that of the routed netlist. Each
+reset pin must stay asserted for at least 32 ns.
+
+Hold inside the block was met with 6.1 ps at FF. Flat timing at the NPU
+level can read hold inside a block a few ps worse than the block alone, so
+the NPU's flat run should check the block's internal hold paths as well.

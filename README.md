@@ -98,4 +98,6 @@ changes.
 - `doc/specification.rst`: the design, its pipeline, floorplan and clocking
 - `doc/interface.rst`: ports, memories, descriptor, ring and reset behaviour
 - `doc/design_review.rst`: review findings with their fixes and covering tests
+- `doc/verification.rst`: the testbench's runs, results and listed misses
+- `doc/integration.rst`: hand-off views, pins, supplies, clock latency, scan and reset for the NPU level
 - `runs/`: the table of runs and a record of each run that decided something
