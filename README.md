@@ -59,7 +59,10 @@ The release build R07 was made with `make signoff` from a clean clone:
 scan chains stitched by location and reordered by clock leaf once the tree
 is built (R06), clock trees with the SRAM clock lead (DR8), repair at both
 corners with the port hold buffers and margins of R05, detailed routing to
-0 violations, and the ECO stage, which found nothing to repair. The ECO's
+0 violations, and the ECO stage, which found nothing to repair. Its first
+sign-off run failed on a fault of the ECO script, and after the fix the
+ECO stage and the sign-off run were made again in the same clone (the
+record tells how). The ECO's
 repair path, which routes the whole block again from updated guides, was
 run on R04's routed block through its edits (13 buffers for slew and 40 for
 hold); that block's routing and sign-off had not finished when this was
