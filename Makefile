@@ -172,9 +172,10 @@ views:
 	ls -l $(VIEWS_DIR)
 
 # The whole level from the checkout: every stage, the ECO, the full
-# sign-off run on the ECO's results and the own checks. Both verdicts are
-# kept, and the target fails unless both passed. The run's figures go to
-# runs/signoff.csv, to be committed with the run's record.
+# sign-off run on the ECO's results, the own checks and the floorplan
+# check. Every verdict is kept, and the target fails unless all passed. The
+# run's figures go to runs/signoff.csv, to be committed with the run's
+# record.
 SIGNOFF_RESULTS ?= $(ECO_RESULTS)
 SIGNOFF_ARGS    ?= --record
 
@@ -183,6 +184,7 @@ signoff: eco
 	status=0; \
 	signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks RESULTS=$(SIGNOFF_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 # Everything runs, so that one landing shows every failure; the checks on
