@@ -89,7 +89,7 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make final` | every stage to the routed database and its GDS |
 | `make eco` | the ECO stage on the routed database (FLOW_VARIANT `eco`) |
-| `make signoff` | every stage to GDS, the ECO, the full sign-off run on the ECO's results and the project's own checks (`make checks`) |
+| `make signoff` | every stage to GDS, the ECO, the full sign-off run on the ECO's results, the project's own checks (`make checks`) and the floorplan check |
 | `make checks` | four-state run, scan shift through every chain, reserved M7 tracks, SLVT share |
 | `make views` | hand-off views in `build/flow/views`: Liberty at the slow and fast corners (each from a session of its own), abstract LEF, GDS, netlist, SPEF and SDC |
 
