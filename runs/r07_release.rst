@@ -75,6 +75,10 @@ detour between the output banks. The placement is R03's in both runs, so
 the loss comes from the tree stage's repair or from routing, and we have
 not traced it further, since the path is met.
 
+The sign-off DRC deck runs on 90 of the die's 450 windows. A second draw
+(``--only drc --seed 2``) on the same GDS also passed, with 35,104 markers
+in 19 rules that stock blocks break too, so 180 windows have been checked.
+
 The hand-off views were written from these results with ``make views``
 (Liberty at SS and FF, each from a session with only that corner loaded,
 and the abstract LEF), in 2 minutes 43 seconds. They were read back only
