@@ -77,7 +77,7 @@ not traced it further, since the path is met.
 
 The sign-off DRC deck runs on 90 of the die's 450 windows. A second draw
 (``--only drc --seed 2``) on the same GDS also passed, with 35,104 markers
-in 19 rules that stock blocks break too, so 180 windows have been checked.
+in 19 rules that stock blocks break too. The two draws may share windows.
 
 The hand-off views were written from these results with ``make views``
 (Liberty at SS and FF, each from a session with only that corner loaded,
