@@ -64,9 +64,9 @@ sign-off run failed on a fault of the ECO script, and after the fix the
 ECO stage and the sign-off run were made again in the same clone (the
 record tells how). The ECO's
 repair path, which routes the whole block again from updated guides, was
-run on R04's routed block through its edits (13 buffers for slew and 40 for
-hold); that block's routing and sign-off had not finished when this was
-written.
+run on R04's routed block (R08): 13 buffers for slew and 40 for hold, and
+its sign-off run passed every check except the comparison with the
+release's recorded figures.
 
 Known weak points: the placer leaves the weight banks' registers away from
 their pins and the north-west of the core nearly empty (R02), and 2,830
