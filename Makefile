@@ -127,10 +127,11 @@ picture:
 
 # Checks that sign-off does not make: a four-state run of the RTL, scan
 # shift through the stitched netlist, the reserved M7 tracks in the routed
-# database and the GDS, and the SLVT share. FOUR_STATE_ARGS=+no_reset shows
-# the four-state check fail.
+# database, the GDS and the abstract (written by make views), and the SLVT
+# share. FOUR_STATE_ARGS=+no_reset shows the four-state check fail.
 CHECKS     ?= $(BUILD)/checks
 PYTHON_EXE ?= python3
+ABSTRACT   ?= $(WORK)/views/lodgepole.lef
 
 .PHONY: four-state scan-shift reserved-tracks slvt-share checks
 four-state:
@@ -143,6 +144,7 @@ reserved-tracks:
 	status=0; \
 	openroad -python -no_splash scripts/check_reserved_tracks.py $(RESULTS)/6_final.odb || status=1; \
 	$(PYTHON_EXE) scripts/check_reserved_tracks.py $(RESULTS)/6_final.gds || status=1; \
+	openroad -python -no_splash scripts/check_reserved_tracks.py $(ABSTRACT) $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 slvt-share:
@@ -156,8 +158,8 @@ checks:
 	exit $$status
 
 # Hand-off views of the ECO's results in $(BUILD)/views: Liberty for each
-# corner, each written in a session of its own, the abstract LEF, and the
-# GDS, netlist, SPEF and SDC
+# corner, each written in a session of its own, the abstract LEF with the
+# reserved M7 tracks open, and the GDS, netlist, SPEF and SDC
 VIEWS_SOURCE ?= $(ECO_RESULTS)
 VIEWS_DIR    := $(WORK)/views
 
@@ -172,17 +174,18 @@ views:
 	ls -l $(VIEWS_DIR)
 
 # The whole level from the checkout: every stage, the ECO, the full
-# sign-off run on the ECO's results, the own checks and the floorplan
-# check. Every verdict is kept, and the target fails unless all passed. The
-# run's figures go to runs/signoff.csv, to be committed with the run's
-# record.
+# sign-off run on the ECO's results with the release bars, the hand-off
+# views and their checks, the own checks and the floorplan check. Every
+# verdict is kept, and the target fails unless all passed. The run's
+# figures go to runs/signoff.csv, to be committed with the run's record.
 SIGNOFF_RESULTS ?= $(ECO_RESULTS)
-SIGNOFF_ARGS    ?= --record
+SIGNOFF_ARGS    ?= --record --release
 
 .PHONY: signoff
 signoff: eco
 	status=0; \
 	signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory checks RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status

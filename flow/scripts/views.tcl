@@ -36,6 +36,85 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner $views/lodgepole_$view_corner.lib
 
-if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/lodgepole.lef
+if {$view_corner ne "slow"} {
+  return
 }
+
+# Abstract with the NPU's M7 tracks open
+# The bloated abstract obstructs the whole of M7. Its M7 obstruction is
+# replaced by one rectangle of wire width on each of the block's own tracks
+# (two of every three), over the full height, so that a wire on a reserved
+# track keeps the minimum spacing to both neighbours. Supply shapes off the
+# track grid are obstructed as they are.
+write_abstract_lef -bloat_occupied_layers $views/lodgepole_bloated.lef
+set abstract [open $views/lodgepole_bloated.lef]
+set text [read $abstract]
+close $abstract
+
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer M7]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set half_width [expr {[$layer getWidth] / 2}]
+set tracks [[$block findTrackGrid $layer] getGridX]
+set first [lindex $tracks 0]
+set pitch [expr {[lindex $tracks 1] - $first}]
+set boxes {}
+set index 0
+foreach x $tracks {
+  if {$index % 3 != 0 && $x - $half_width >= [$die xMin] && $x + $half_width <= [$die xMax]} {
+    lappend boxes [list [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]]
+  }
+  incr index
+}
+set own_track_boxes [llength $boxes]
+
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set parts {}
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] eq $layer} {
+            lappend parts [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $layer} {
+        lappend parts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      foreach part $parts {
+        lassign $part x_min y_min x_max y_max
+        set track [expr {round((($x_min + $x_max) / 2.0 - $first) / $pitch)}]
+        set centre [expr {$first + $track * $pitch}]
+        if {$track % 3 == 0 || $x_min < $centre - $half_width || $x_max > $centre + $half_width} {
+          lappend boxes $part
+        }
+      }
+    }
+  }
+}
+
+set rects {}
+foreach box [lsort -unique $boxes] {
+  lassign $box x_min y_min x_max y_max
+  lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+    [expr {double($x_min - [$die xMin]) / $dbu}] [expr {double($y_min - [$die yMin]) / $dbu}] \
+    [expr {double($x_max - [$die xMin]) / $dbu}] [expr {double($y_max - [$die yMin]) / $dbu}]]
+}
+
+set pattern {\n    LAYER M7 ;\n(?:     RECT [^\n]*;\n)+}
+if {[regexp -all $pattern $text] != 1} {
+  error "Views: the abstract has no single M7 obstruction to replace"
+}
+regsub $pattern $text "\n    LAYER M7 ;\n[join $rects \n]\n" text
+set abstract [open $views/lodgepole.lef w]
+puts -nonewline $abstract $text
+close $abstract
+file delete $views/lodgepole_bloated.lef
+puts "Views: M7 obstructed on $own_track_boxes own tracks and by [expr {[llength $rects] - $own_track_boxes}] supply shapes off the grid"
