@@ -172,6 +172,47 @@ views:
 	for kind in gds v spef; do cp $(VIEWS_SOURCE)/6_final.$$kind $(VIEWS_DIR)/lodgepole.$$kind; done
 	cp $(VIEWS_SOURCE)/6_1_fill.sdc $(VIEWS_DIR)/lodgepole.sdc
 	ls -l $(VIEWS_DIR)
+	status=0; \
+	$(MAKE) --no-print-directory view-check || status=1; \
+	$(MAKE) --no-print-directory abstract-routing || status=1; \
+	exit $$status
+
+# The views read back: the abstract's pins and size against the database,
+# and at each corner the timing model around one instance against the
+# netlist and SPEF timed flat, with no load on the outputs and with the
+# NPU's 10 fF. VIEW_CHECK_LIBERTY=FILE times another model at both corners:
+# the fast model at the slow corner shows the check fail.
+VIEW_CHECK_DIR ?= $(CHECKS)/views
+VIEW_CHECK = $(ORFS) WORK_HOME=$(WORK)/view_check NUM_CORES=2 VIEWS_DIR=$(VIEWS_DIR) \
+	VIEWS_SOURCE=$(VIEWS_SOURCE) VIEW_CHECK_DIR=$(abspath $(VIEW_CHECK_DIR)) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/view_check.tcl
+
+.PHONY: view-check
+view-check:
+	status=0; \
+	$(VIEW_CHECK) CORNERS=slow VIEW_CHECK_SIDE=pins VIEW_CHECK_LOAD=0 RUN_LOG_NAME_STEM=view_check_pins || status=1; \
+	for corner in slow fast; do \
+	  model=$(or $(VIEW_CHECK_LIBERTY),$(VIEWS_DIR)/lodgepole_$$corner.lib); \
+	  rm -f $(VIEW_CHECK_DIR)/*_$${corner}_*.tsv; \
+	  for load in 0 10; do \
+	    $(VIEW_CHECK) CORNERS=$$corner VIEW_CHECK_SIDE=model VIEW_CHECK_LIBERTY=$$model VIEW_CHECK_LOAD=$$load \
+	      RUN_LOG_NAME_STEM=view_check_model_$${corner}_$$load || status=1; \
+	    $(VIEW_CHECK) CORNERS=$$corner VIEW_CHECK_SIDE=flat VIEW_CHECK_LOAD=$$load \
+	      RUN_LOG_NAME_STEM=view_check_flat_$${corner}_$$load || status=1; \
+	  done; \
+	  model=$(VIEW_CHECK_DIR)/model_$$(basename $$model .lib)_$$corner; \
+	  python3 scripts/compare_views.py $$corner --load 10 $${model}_0.tsv $(VIEW_CHECK_DIR)/flat_$${corner}_0.tsv \
+	    $${model}_10.tsv $(VIEW_CHECK_DIR)/flat_$${corner}_10.tsv \
+	    --out $(VIEW_CHECK_DIR)/view_check_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# Eight NPU streams routed across the abstract, four of them starting on
+# the block's own tracks, with guides in place of global routing
+.PHONY: abstract-routing
+abstract-routing:
+	OUT=$(CHECKS)/abstract_routing ABSTRACT=$(ABSTRACT) \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/check_abstract_routing.tcl
 
 # The whole level from the checkout: every stage, the ECO, the full
 # sign-off run on the ECO's results with the release bars, the hand-off

@@ -12,7 +12,7 @@ Views
 File                       Contents
 =========================  ===============================================================================
 ``lodgepole.gds``          layout, with empty cells in place of the SRAMs, which have no layout in the kit
-``lodgepole.lef``          abstract with the pins and the obstructions of every layer used
+``lodgepole.lef``          abstract: pins, M7 obstructed on the block's own tracks, other layers whole
 ``lodgepole_slow.lib``     timing model at SS (0.63 V, 100 C), functional mode
 ``lodgepole_fast.lib``     timing model at FF, functional mode
 ``lodgepole.v``            routed netlist, fill and tap cells left out
@@ -34,9 +34,29 @@ The fill port's 142 pins are on the south edge, in the channel between the
 middle pair of input banks, the drain port's 131 on the north edge, and the clocks, resets, ring, start, done and scan pins (43) on
 the west edge. Signals are routed on M2 to M7. The supply pins are 48 VDD
 and 48 VSS straps on M9, and the top level must connect to all of them,
-since the IR drop (2.00%, R11) was computed with every strap fed. Every
-third M7 track over the block is left free for the NPU's streams, and no
-shape of the block lies on one.
+since the IR drop (2.00%, R11) was computed with every strap fed.
+
+Reserved M7 tracks
+------------------
+
+Every third M7 track over the block, at x = 0.016 + 0.192k um from its
+origin (930 tracks), is left free for the NPU's streams over the full
+height, and no shape of the block lies on one or within the M7 spacing of
+one. The abstract obstructs M7 only on the block's own tracks, with a
+rectangle of wire width on each, and on the M7 shapes of 21 supply via
+stacks that sit 7 nm off the grid, so a stream on a reserved track keeps
+the minimum spacing (0.032 um) on both sides. Every other layer is
+obstructed over the whole block, so the streams must stay on M7 there and
+change layer outside the block.
+
+OpenROAD's global router widens a block's obstructions by the layer's
+largest spacing (0.072 um on M7), which closes the reserved tracks to it.
+The NPU should therefore give the streams route guides along the reserved
+tracks, or route them in advance as fixed wires, rather than leave them
+to global routing. With guides, OpenROAD's detailed router took eight
+streams across the abstract, four of them starting on the block's own
+tracks, with every M7 wire over the block on a reserved track and no
+violation (``make abstract-routing``).
 
 Clocks
 ------
@@ -88,8 +108,15 @@ bounds and are not timed for hold. Nine chains run from ``scan_in[k]`` to
 flops on ``ring_clk``.
 Every stage inverts, since the scan flop has only an inverted output, so a
 pattern shifted through ``n`` flops arrives with every other bit flipped.
-The order of the flops on each chain is that of the routed netlist. Each
-reset pin must stay asserted for at least 32 ns.
+The order of the flops on each chain is that of the routed netlist.
+
+Each reset pin must stay asserted for at least eight ``ring_clk`` cycles
+(32 ns) with both clocks running, so that each domain's copy of the other's
+reset is seen before either queue pointer moves again (interface
+document, "Resets"). A pulse shorter than about 14 ns handed the core a
+stale descriptor in a unit testbench. The release may come at any time
+relative to the clocks, because each domain's synchronizer releases the
+logic two or three cycles of its own clock later.
 
 Hold inside the block was met with 5.5 ps at FF (R11). Flat timing at the NPU
 level can read hold inside a block a few ps worse than the block alone, so

@@ -380,8 +380,15 @@ Macros keep orientation N, FN, S or FS, since their pins and supply stripes
 are on M4. Signals route on M1 to M7, with the router starting at M2. Every
 third M7 track over the block is reserved for the NPU: counting the block's
 M7 tracks from x = 0.016 um at a 0.064 um pitch, track i is reserved when
-i mod 3 = 0. The flow puts an M7 routing blockage on each reserved track
-before routing, and the LEF abstract carries them.
+i mod 3 = 0. In the block's database, each reserved track carries an M7
+routing blockage of wire width over the die's full height, which the flow
+places before routing. In the LEF abstract, M7 is obstructed only over the
+block's own tracks, by a rectangle of wire width on each over the full
+height, and by the M7 shapes of 21 VDD via stacks at x = 21.065 um, which
+sit 7 nm off the grid between two own tracks. Each reserved track
+is therefore open with the minimum M7 spacing (0.032 um) to the
+obstruction on either side. Every other layer of the abstract is
+obstructed whole.
 
 The grid has M1 and M2 rails and vertical M9 straps, 1.6 um wide, VDD and
 VSS alternating every 5.376 um, each centred on an M7 track whose number

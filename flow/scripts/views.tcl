@@ -16,14 +16,17 @@ read_db $::env(VIEWS_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner $view_corner $::env(VIEWS_SOURCE)/6_final.spef
 
-# Functional constraints on the built tree, without the NPU's driving cell:
-# the timing model would add its delay to every arc from an input
+# Functional constraints on the built tree, without the NPU's driving cell
+# and output load. The timing model would add the driving cell's delay to
+# every arc from an input, and each output table already adds the load that
+# the NPU puts on the pin to an arrival taken with the SDC's load, which
+# would count it twice.
 set constraints [open $::env(DESIGN_SDC)]
 set text [read $constraints]
 close $constraints
 set filtered [open $views/views_$view_corner.sdc w]
 foreach line [split $text \n] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_load *" $line]} {
     puts $filtered $line
   }
 }
@@ -37,7 +40,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner $views/lodgepole_$view_corner.lib
 
 if {$view_corner ne "slow"} {
-  return
+  exit
 }
 
 # Abstract with the NPU's M7 tracks open
