@@ -215,17 +215,19 @@ abstract-routing:
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_abstract_routing.tcl
 
 # The whole level from the checkout: every stage, the ECO, the full
-# sign-off run on the ECO's results with the release bars, the hand-off
-# views and their checks, the own checks and the floorplan check. Every
-# verdict is kept, and the target fails unless all passed. The run's
-# figures go to runs/signoff.csv, to be committed with the run's record.
+# sign-off run on the ECO's results, which writes its figures to
+# runs/signoff.csv, a second run with the release bars, which holds the
+# figures to that file, the hand-off views and their checks, the own checks
+# and the floorplan check. Every verdict is kept, and the target fails
+# unless all passed. runs/signoff.csv is committed with the run's record.
 SIGNOFF_RESULTS ?= $(ECO_RESULTS)
-SIGNOFF_ARGS    ?= --record --release
+SIGNOFF_RUN = signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS)
 
 .PHONY: signoff
 signoff: eco
 	status=0; \
-	signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF_RUN) --record --out $(BUILD)/signoff_record || status=1; \
+	$(SIGNOFF_RUN) --release --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory views VIEWS_SOURCE=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory checks RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
