@@ -2,8 +2,10 @@ Lodgepole-SA integration notes
 ==============================
 
 Lodgepole-SA is delivered as a flat hard macro of 178.416 x 248.400 um
-(44,319 um2). It was signed off in run R11, and ``make views`` writes its
-hand-off views from that run's results into ``build/flow/views``.
+(44,319 um2). Release 1.0 was built and signed off in run R12, whose
+``make signoff`` also wrote the hand-off views below into
+``build/flow/views`` and read them back. Every figure in these notes comes
+from R12 unless it names another run.
 
 Views
 -----
@@ -22,10 +24,57 @@ File                       Contents
 
 Each Liberty file is written in a session with only its own corner loaded,
 because a fast view written alongside the slow one takes the slow clock to
-output and hides hold misses at the NPU level. The views leave out the
-NPU's driving cell on the inputs, which the timing model would otherwise
-add to every arc. The SRAMs have typical timing views only, so every arc
-through them is an estimate.
+output and hides hold misses at the NPU level. The constraints that the
+models are written from leave out the NPU's driving cell and output load.
+The timing model would add the driving cell's delay to every input arc,
+and each output table adds the load at the pin to an arrival that would
+already carry the constraints' 10 fF. The models carry the block's clock
+tree latency but neither its on-chip variation nor its clock uncertainty,
+which the block's own sign-off covered. A cell derate at the NPU level
+scales the models' clock-to-output arcs but not their setup and hold
+checks. The SRAMs have typical timing views only, so every path through
+them is an estimate.
+
+Timing models read back
+-----------------------
+
+``make view-check`` places one instance of the abstract and each model in
+an OpenROAD session at the model's corner and compares its port timing
+with the routed netlist and SPEF timed flat at the same corner. Both sides
+see clocks of 889 ps and 4 ns, propagated, inputs that switch instantly and
+outputs with no load, then with 10 fF, and no derate or uncertainty. The
+check also holds the abstract's pins to the database by name, layer, edge
+and rectangle, and its size to the die. The figures below are for R12
+(model minus flat, ps).
+
+=================================  ================================  ================================
+Figure                             SS                                FF
+=================================  ================================  ================================
+input setup and hold, 152 inputs   within 0.01                       within 0.01
+clock to output, no load           within 0.01                       within 0.01
+clock to output, 10 fF             -11.4 (``drain_data[5]``)         -15.6 (``drain_data[5]``)
+early clock to output, 10 fF       +89.1 (``ring_out_frame``)        +48.8 (``fill_ready``)
+=================================  ================================  ================================
+
+Input checks and unloaded outputs must agree within 2 ps, which covers the
+interpolation of the load tables. A model's output table adds the driver's
+delay for the load to the unloaded arrival, so it leaves out the delay
+that the load adds across the port wire inside the block. A loaded output
+may therefore read early by up to that added wire delay, which the flat
+runs measure port by port. The worst is ``drain_data[5]``, whose driver
+sits 81 um from its pin, at 11.4 ps of an allowed 29.6 ps at SS and
+15.6 ps at FF. The NPU should allow 16 ps more on the drain port's
+outputs, or time the block flat.
+
+Each model has one clock-to-output arc per edge, taken from late arrivals,
+so its early figure is its late one. The real earliest change comes sooner,
+by up to 48.8 ps at FF on ``fill_ready``, 45.4 ps on ``ring_out_frame``,
+37.8 ps on ``done`` and 26.2 ps on ``drain_valid``, and by up to 10.4 ps
+on ``drain_data``. The four flags are their register ANDed with the
+domain's synchronized reset, and their two paths to the pin differ most.
+The check reports these figures without judging them. Hold at the NPU's
+registers behind these outputs must be checked with these allowances or
+with the block timed flat.
 
 Pins and layers
 ---------------
@@ -34,7 +83,8 @@ The fill port's 142 pins are on the south edge, in the channel between the
 middle pair of input banks, the drain port's 131 on the north edge, and the clocks, resets, ring, start, done and scan pins (43) on
 the west edge. Signals are routed on M2 to M7. The supply pins are 48 VDD
 and 48 VSS straps on M9, and the top level must connect to all of them,
-since the IR drop (2.00%, R11) was computed with every strap fed.
+since the IR drop (2.00%, an estimate because the SRAMs' power comes from
+their typical views) was computed with every strap fed.
 
 Reserved M7 tracks
 ------------------
@@ -118,6 +168,6 @@ stale descriptor in a unit testbench. The release may come at any time
 relative to the clocks, because each domain's synchronizer releases the
 logic two or three cycles of its own clock later.
 
-Hold inside the block was met with 5.5 ps at FF (R11). Flat timing at the NPU
+Hold inside the block was met with 5.5 ps at FF. Flat timing at the NPU
 level can read hold inside a block a few ps worse than the block alone, so
 the NPU's flat run should check the block's internal hold paths as well.

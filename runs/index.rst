@@ -21,4 +21,5 @@ R08     944af3d  ECO on R04       +57.6     0          +3.6       0         0   
 R09     d372188  global route     +12.7     0          +14.8      0         n/a    42,493 core     ``r09_dataflow_placement.rst``
 R10     68e9a89  GDS, sign-off    +55.5     0          -2.0       0         0      42,493 core     ``r10_release_candidate.rst``
 R11     cf72602  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r11_release.rst``
+R12     b359b16  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r12_release.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -11,68 +11,77 @@ flat ASAP7 hard macro for a core clock of 1.125 GHz (889 ps at SS, 0.63 V,
 
 ![Routed block: operand banks along the south edge, output banks along the north edge, the logic and its wires between them](runs/r11_routed.png)
 
-The routed block (run R11, the flow's own picture of the routing), 178.4 x
-248.4 um.
+The routed block of release 1.0, 178.4 x 248.4 um, in the flow's own
+picture of the routing. Runs R11 and R12 made the same layout and the same
+picture, byte for byte.
 
 ## Targets and results
 
-Figures of the release build R11 come from its sign-off run unless the row
-says otherwise. Paths through the SRAMs are estimates, since the SRAMs have
-typical timing views only.
+Release 1.0 is commit b359b16. Every figure below comes from its release
+build R12 (`make signoff` in a clean clone) and its sign-off runs unless
+the row says otherwise. The SRAMs have typical timing views only, so every
+figure that rests on them is an estimate and is marked so.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +55.9 ps WNS, extracted | R11, cf72602 |
-| hold at every corner | met | +5.5 ps WNS (FF) | R11, cf72602 |
-| scan mode, 10 ns, `scan_en` timed | met | `scan_en` setup +4.57 ns, hold +36.4 ps | R11, cf72602 |
-| slew, capacitance | Liberty and sign-off limits | met in both modes at every corner, worst slew 281 of 320 ps | R11, cf72602 |
-| SRAM clock lead at FF | at least 40 ps | 52.4 ps, least of the eight banks (flow report) | R11, cf72602 |
-| port register clock arrivals | within 5% (44 ps) of their mean | 21.7 ps at SS | R11, cf72602 |
-| WS pass of 256 vectors | at most 300 cycles | 289 cycles | bench `ws`, R11 |
-| bank read address to PE(0,0) | at most 4 cycles | 4 | bench `ws`, R11 |
-| bypass across four PEs | 1 cycle | 1 | bench `split`, R11 |
-| MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained over the workload's chains | bench `workload`, R11 |
+| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +55.9 ps WNS, extracted; paths to and from the SRAMs at least +391.6 ps (estimate) | sign-off |
+| hold at every corner | met | +5.5 ps WNS (FF); paths to and from the SRAMs at least +30.8 ps (estimate) | sign-off |
+| scan mode, 10 ns, `scan_en` timed | met | `scan_en` setup +4.57 ns, hold +36.4 ps | sign-off |
+| slew, capacitance | Liberty and sign-off limits | met in both modes at every corner, worst slew 281 of 320 ps | sign-off |
+| SRAM clock lead at FF | at least 40 ps | 52.4 ps, least of the eight banks | flow report |
+| port register clock arrivals | within 5% (44 ps) of their mean | 21.7 ps at SS | sign-off |
+| WS pass of 256 vectors | at most 300 cycles | 289 cycles | bench `ws` |
+| bank read address to PE(0,0) | at most 4 cycles | 4 | bench `ws` |
+| bypass across four PEs | 1 cycle | 1 | bench `split` |
+| MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained over the workload's chains | bench `workload` |
 | starting utilization, aspect | 46%, about 1.4:1 | 45.8%, 1.402 (core 174.1 x 244.1 um) | R02, 33c3a59 |
-| die outline | fixed at RTL freeze | 178.416 x 248.400 um, 44,319 um2 (sign-off `goals`) | R02 to R11 |
-| SLVT share | at most 35% | 29.09% of 73,512 cells (`make checks`) | R11, cf72602 |
-| static IR drop | at most 3% per rail | 2.00% VSS, 1.35% VDD, with the stated SRAM powers | R11, cf72602 |
-| reserved M7 tracks | no routed shape | none of 32,675 M7 shapes in the database or the GDS (`make checks`) | R11, cf72602 |
-| DRC, LVS | no class of error beyond a stock block's | pass: no marker outside the 19 rules that stock blocks also break, on 90 of 450 windows; GDS metal traced to every pin | R11, cf72602 |
-| line and branch coverage | 90% | 99.75%, 99.68% | R11, cf72602 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | R11, cf72602 |
-| power over the workload | estimate | 118.0 mW, SRAMs from their Liberty and stated figures | R11, cf72602 |
+| die outline | at most 44,319 um2 (178.416 x 248.400 um) | 178.416 x 248.400 um, 44,319 um2 | sign-off `goals` |
+| SLVT share | at most 35% | 29.09% of 73,512 cells | `make checks` |
+| static IR drop | at most 3% per rail | 2.00% VSS, 1.35% VDD (estimate: SRAM power from their Liberty and stated figures) | sign-off |
+| reserved M7 tracks | no shape of the block, open in the abstract | none of 32,675 M7 shapes on or near one in the database or the GDS; all 930 open in the abstract, every M7 shape inside its obstruction | `make checks` |
+| DRC, LVS | no class of error beyond a stock block's | pass: no marker outside the 19 rules that stock blocks also break, on 90 of 450 windows; GDS metal traced to every pin | sign-off |
+| line and branch coverage | 90% | 99.75%, 99.68% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off |
+| power over the workload | estimate | 118.0 mW (estimate: SRAMs from their Liberty and stated figures) | sign-off |
+| timing models against flat timing | stated tolerance | inputs and unloaded outputs within 0.01 ps; at 10 fF within the port wire's added delay (worst 11.4 ps at SS) | `make view-check` |
 
 ## Status
 
-The design is signed off. `make signoff` in a clean clone (run R11) gave
-`SIGNOFF PASS lodgepole: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, in both modes (func and scan) at the
-slow, typical and fast corners, and the project's own checks and the
-floorplan check passed. `signoff/pending` holds no row. The `signoff`
-command is needed to judge the block, and only its SIGNOFF PASS counts as
-sign-off.
+Release 1.0 is signed off. `make signoff` in a clean clone at b359b16
+(run R12) gave `SIGNOFF PASS lodgepole: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` with the release bars, after a
+first sign-off run that wrote `runs/signoff.csv`. The hand-off views and
+their checks, the project's own checks and the floorplan check passed, and
+`signoff/pending` holds no row. The `signoff` command is needed to judge
+the block, and only its SIGNOFF PASS counts as sign-off.
 
-RTL freeze is declared at commit ca3216d: the RTL has not changed since,
-and no run since has called for a change. The die outline fixed with it is
-178.416 x 248.400 um (44,319 um2), with a core of 174.096 x 244.080 um.
-Coverage is part of CI from the freeze on.
+RTL freeze is declared at commit ca3216d: the RTL has not changed since.
+The die outline fixed with it, 178.416 x 248.400 um (44,319 um2) with a
+core of 174.096 x 244.080 um, is a goal of the specification's limits and
+is met.
 
-The release build R11 was made with `make signoff` from a clean clone:
-scan chains stitched by location and reordered by clock leaf, toward
-earlier leaves, once the tree is built (R06, R09), clock trees with the
-SRAM clock lead (DR8), repair at both corners with the port hold buffers
-and margins of R05, detailed routing to 0 violations, and the ECO stage,
-which judges the extracted block with port budgets from the routed clock
-arrival (R10). The fill pins sit in the channel of the middle input pair,
-and `scan_en` is timed in the scan mode against the 10 ns test clocks
-(R09). R09 tried the plan's placement regions at global route: holding
-the bank registers at their pins, moving the output banks into the
-corners, lower west pins and a lower density all lost setup, so placement
-stays timing driven without regions.
+The release carries the flow of R11 unchanged: scan chains stitched by
+location and reordered by clock leaf (R06, R09), clock trees with the SRAM
+clock lead (DR8), repair at both corners with the port hold margins of
+R05, detailed routing to 0 violations, and the ECO stage, which judges the
+extracted block with port budgets from the routed clock arrival (R10). R12
+rebuilt it from synthesis and gave the same netlist and layout as R11. What
+changed are the hand-off views: the abstract leaves the reserved M7 tracks
+open, the timing models no longer count the output load twice, and both
+are read back (`doc/integration.rst`).
 
 Known weak points:
 
 - The binding paths are the `drain_ready` port paths (+55.9 ps at SS).
+- Hold inside the block is met with 5.5 ps at FF. Flat timing at the NPU
+  level can read a block's internal hold a few ps worse.
+- The timing models have one clock-to-output arc per edge, from late
+  arrivals, so their early clock to output is up to 48.8 ps late at FF
+  (`fill_ready`). Loaded outputs with long port wires read up to 11.4 ps
+  (SS) early. The integration notes give the allowances.
+- OpenROAD's global router closes the reserved M7 tracks over the abstract,
+  since it widens a block's obstructions by the largest M7 spacing. The
+  NPU's streams need route guides there.
 - 2,443 hold buffers remain, 1,157 of them where a scan chain moves from
   one clock leaf to the next (R11).
 - The ECO's electrical repair judges nets by wire load models, so its slew
@@ -96,9 +105,11 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make final` | every stage to the routed database and its GDS |
 | `make eco` | the ECO stage on the routed database (FLOW_VARIANT `eco`) |
-| `make signoff` | every stage to GDS, the ECO, the full sign-off run on the ECO's results, the project's own checks (`make checks`) and the floorplan check |
-| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks, SLVT share |
-| `make views` | hand-off views in `build/flow/views`: Liberty at the slow and fast corners (each from a session of its own), abstract LEF, GDS, netlist, SPEF and SDC |
+| `make signoff` | every stage to GDS, the ECO, a sign-off run that records the figures and one with the release bars on the ECO's results, `make views`, `make checks` and the floorplan check |
+| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks in the database, the GDS and the abstract, SLVT share |
+| `make views` | hand-off views in `build/flow/views` (Liberty at the slow and fast corners, each from a session of its own, abstract LEF, GDS, netlist, SPEF and SDC), then `make view-check` and `make abstract-routing` |
+| `make view-check` | the abstract's pins and size against the database, and each timing model around one instance against the netlist and SPEF timed flat |
+| `make abstract-routing` | eight NPU streams routed across the abstract with guides, every M7 wire over it on a reserved track |
 
 `build/` holds every result. Stages rerun when the content of their inputs
 changes.
