@@ -182,6 +182,32 @@ are held, or while the record of a transposing pass is held, because the
 one transposer cannot pad a short last block while the next transposing
 pass fills it.
 
+Bank enables
+~~~~~~~~~~~~
+
+A bank is enabled only to write a word, or to read a word that its reader
+uses. A read that nothing uses changes no port, but it costs a full macro
+access, which the power figure counts.
+
+An output bank has two readers: the partial-sum read of the drain path and
+the drain port. Every word that a pass writes is read exactly once before it
+is written again. If the pass is not the last of its chain, the next pass
+reads the word to add it. Otherwise the drain port reads it, once for each
+word from ``out_base`` to ``out_base + W' - 1`` (W' as the interface
+document defines it), including the zero words that pad a short transposed
+block. No output word is read before it has been written. A core reset can
+leave words that were written and never read, and after it only words
+written since the reset are read.
+
+An operand bank is read once in each stream step of a pass whose generator
+for that bank has the stream role, and once in each preload step (WS, IS and
+split) if the generator has the preload role, at the generator's address. An
+idle generator's bank is not read. Each operand bank is written once for
+each accepted fill beat whose ``fill_half`` bit selects it, unless
+``fill_pair`` is the reserved value 3. Passes read an operand word as often
+as the loop nest names it, so the read-once rule of the output banks does
+not apply here.
+
 A 256-vector WS pass
 ~~~~~~~~~~~~~~~~~~~~
 

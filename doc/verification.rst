@@ -17,7 +17,10 @@ Runs
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. Every run also checks ring forwarding and hop rewriting byte
 by byte, that a drain beat is held until taken, that ``done`` is a one-cycle
-pulse, and that no handshake completes while its domain is in reset.
+pulse, and that no handshake completes while its domain is in reset. In
+every run our model of the output banks' macro also checks that no output
+word is read twice after one write, or before its first write (see Output
+bank enables below).
 
 ==============  ============================================================================
 Run             What it checks
@@ -53,12 +56,50 @@ the other runs, and the run also checks that a bank is written again only
 after its drain has ended. It fails unless at least six hand-overs are seen
 in each direction (seed 1 gives 15 from O0 to O1 and 12 from O1 to O0).
 
+Output bank enables
+-------------------
+
+The specification (Pipeline, Bank enables) allows an output bank to be read
+only for a word that its reader uses, once after each write of the word. The
+bench cannot see the chip enables and must not reach inside the block, so
+the rule is checked in our own simulation model of the 256x256 macro
+(``tb/fakeram7_256x256_model.sv``). The macro's entry in the sign-off
+configuration names it, so sign-off uses it in place of the kit's model in
+the bench, coverage and mutant runs and in the gate-level runs.
+
+The model is a single-port synchronous SRAM with the ports and read timing
+of the kit's model, but a write replaces the word instead of being ORed into
+it. For each word it keeps two bits: written at least once, and written
+since its last read. A read of a word that was never written, or that was
+already read since its last write, fails the run with ``$error``. Each bank
+is checked alone, and that is enough, since an extra read either finds its
+word already read, or takes it ahead of its reader, which then reads it a
+second time. The check starts at the first edge at which the chip enable is
+low, because until the core reset has acted the request register can hold
+any value, in a gate-level run from a random start as well. The model only
+catches extra reads. A missing read is left to the drain beats, which it
+changes.
+
+Mutant 9 of sign-off's default draw (``lp_drain_port.sv``, the bank compare
+of a drain read stuck at 1 for O0) reads O0 at the drain address in every
+drain read of O1. Nothing uses that word, and the mutant survived the bench
+before this check. The model catches it. In a sign-off run with
+``--only design,bench,coverage,mutants`` on the working tree, the mutant
+failed the ``os`` run (from the all-ones start that the mutant runs use)
+with::
+
+   [1096000] %Error: fakeram7_256x256_model.sv:48: Assertion failed in lodgepole_tb.dut.output_banks.g_bank[0].memory.memory: word 16 read twice after one write
+
+With the same one-line change made in a copy of the RTL, ten of the twelve
+runs fail on this check. The ``is`` and ``split`` runs pass, because
+neither of them drains O1.
+
 Results
 -------
 
-From the full sign-off run of the release build (run R07, bench and RTL
-at commit 944af3d), which also ran every bench run on the routed netlist
-(``gatesim``, 24 items passed) and found the same figures:
+From a sign-off run with ``--only design,bench,coverage,mutants`` on the
+working tree (release 1.0 RTL, this bench and the output bank model), in
+which every bench run passed:
 
 ==============================  ====================================
 Figure                          Result
@@ -68,28 +109,18 @@ Figure                          Result
 ``bypass_latency_cycles``       1 (bound 1)
 workload                        17.09 MACs a cycle over 7,010 cycles
 lines, branches covered         99.75%, 99.68%
-mutants caught                  29 of 30, and 20 of 20 in control
+mutants caught                  30 of 30, and 20 of 20 in control
 ==============================  ====================================
+
+A gate-level sign-off run on the ECO build's results
+(``--only gatesim -D results=build/flow/results/asap7/lodgepole/eco``)
+passed every bench run with the output bank model on the synthesized and
+on the final netlist, each from three random starts and from all ones
+(``gatesim``, 24 of 24 items).
 
 Listed misses and weaknesses
 ----------------------------
 
-* Mutant 9 of the default draw (``lp_drain_port.sv``, the bank compare of
-  a drain read stuck at 1 for O0) survives, and no port can show it. While
-  O1 drains, every drain read also reads O0 at the same address, and that
-  word lands in the O0 read register at the same edge as the O1 word.
-  Nothing uses the register then. No pass may start on O1 while O1 waits or
-  drains, so in that time the array only writes O0 and reads no partial
-  sums from it, and a write in the same cycle wins the request mux as
-  before. The drain port reads the O0 register only for an O0 word in its
-  read slot, and the spare register copies that word at every landing,
-  whatever the bank of the landing word, so the word keeps its old value.
-  Any later read of O0 loads the register again before it is used. The
-  sign-off proof stops undecided after eight cycles. In a scratch
-  comparison, not kept in the repository, we compared every port cycle by
-  cycle with and without the mutant over the twelve runs, and over
-  the queue and frames runs with the drain port stalled 40 to 80% of cycles
-  (36 runs, 48 landings onto a waiting O0 word), and found no difference.
 * Lines 55 and 56 of ``lp_latency_monitor.sv`` (the bypass count going past
   one) are never reached, because the bypass latency is one cycle.
 * A reset pulse shorter than about 14 ns was seen, in a unit testbench, to
@@ -100,3 +131,9 @@ Listed misses and weaknesses
   from the block's own stamps (status bytes 3 and 4). The split run's
   word-by-word check confirms the bypass timing independently, since a
   longer bypass would shift the east lanes by a vector.
+* The operand banks keep the kit's model of the 256x64 macro, with its writes
+  corrected by sign-off, and their enables are not checked against the rule
+  in the specification. An operand word may be read as often as the loop
+  nest names it, so a check at the macro pins would need each descriptor's
+  footprint. A missing or wrong operand read shows in the drain beats, but
+  an extra one is not checked.

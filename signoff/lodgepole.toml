@@ -22,12 +22,14 @@ name = "scan"
 sdc = ["flow/constraints/lodgepole.sdc"]
 vars = { LODGEPOLE_MODE = "scan" }
 
-# SRAMs from the kit
+# SRAMs from the kit. The output banks simulate with our own model,
+# which also checks their chip enables.
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x256"
+model = ["tb/fakeram7_256x256_model.sv"]
 
 # Power from the sustained workload, between its first start and its last done.
 # The grid is fed over the block's M9 supply pins.
