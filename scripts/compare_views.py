@@ -2,7 +2,6 @@
 """Port timing of the block's Liberty model against flat timing of the routed block."""
 
 import argparse
-import math
 import sys
 
 # Timed ports of the functional mode and their widths
@@ -26,17 +25,17 @@ OUTPUTS = {
     "ring_out_data": 8,
     "ring_out_frame": 1,
 }
-# The input checks are scalars taken with the same instant input edge, so
-# the two sides agree to the rounding. A clock-to-output table holds the
-# arrival at the pin with no external load, plus the driver's extra delay
-# for the load, so it is exact without a load and leaves out the delay that
-# the port wire's resistance adds against one. With the load, a late figure
-# may therefore also differ by that added wire delay, as the flat runs
-# measure it. The model has one arc an edge, taken from late arrivals, so
-# its early figure is its late one: the gap to the flat early figure is
-# reported for the NPU's hold checks, not judged.
+INPUT_FIGURES = ("setup", "hold")
+OUTPUT_FIGURES = ("late", "early", "late_slew", "early_slew")
+# The clock tree's edges at the registers, which the model carries only for
+# the NPU's tree builder
+TREE_FIGURES = ("tree_early", "tree_late")
+
+# The model's tables are flat timing at their own grid points, so between
+# them only the table interpolation differs. 2 ps is about a tenth of a
+# buffer's delay in this kit and ten times the worst interpolation error
+# that the check has met.
 TOLERANCE = 2.0
-REASON = "interpolation of the load tables"
 
 
 def bits(ports):
@@ -49,116 +48,119 @@ def bits(ports):
     return names
 
 
-def timed(ports, figures):
-    return [(name, figure) for name in bits(ports) for figure in figures]
-
-
-def read_figures(path, extra=()):
+def read_figures(path):
+    """{(port, figure, transition, clock slew, data slew or None): ps or None}"""
     figures = {}
     with open(path) as text:
         for number, line in enumerate(text, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 3 or fields[1] not in ("setup", "hold", "late", "early") + tuple(extra):
+            if len(fields) != 6 or fields[1] not in INPUT_FIGURES + OUTPUT_FIGURES + TREE_FIGURES or fields[2] not in ("rise", "fall"):
                 raise ValueError(f"{path}:{number}: can't parse '{line.rstrip()}'")
-            port, figure, value = fields
-            if value == "missing":
-                figures[port, figure] = None
+            port, figure, transition, clock_slew, data_slew, value = fields
+            if figure in TREE_FIGURES:
                 continue
             try:
-                value = float(value)
+                key = (port, figure, transition, float(clock_slew), None if data_slew == "-" else float(data_slew))
+                figures[key] = None if value == "missing" else float(value)
             except ValueError:
                 raise ValueError(f"{path}:{number}: can't parse '{line.rstrip()}'") from None
-            # OpenSTA reports an unconstrained pin with a slack of about 1e30
-            figures[port, figure] = value if math.isfinite(value) and abs(value) < 1e6 else None
     if not figures:
         raise ValueError(f"{path}: no figures")
     return figures
 
 
+def pairs(entries):
+    result = {}
+    for entry in entries:
+        load, separator, path = entry.partition("=")
+        if not separator:
+            raise ValueError(f"'{entry}' is not LOAD=FILE")
+        result[float(load)] = read_figures(path)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("corner")
-    parser.add_argument("model_unloaded", help="figures of the wrapped model, outputs without load (tsv)")
-    parser.add_argument("flat_unloaded", help="figures of the flat netlist, outputs without load (tsv)")
-    parser.add_argument("model", help="figures of the wrapped model, outputs loaded (tsv)")
-    parser.add_argument("flat", help="figures of the flat netlist, outputs loaded (tsv)")
-    parser.add_argument("--load", type=float, required=True, help="output load of the loaded runs, fF")
+    parser.add_argument("--model", nargs="+", required=True, metavar="LOAD=FILE",
+                        help="port timing of the wrapped model with the outputs at LOAD fF")
+    parser.add_argument("--flat", nargs="+", required=True, metavar="LOAD=FILE",
+                        help="port timing of the flat netlist with the outputs at LOAD fF")
     parser.add_argument("--out", required=True, help="table to write")
     args = parser.parse_args()
 
     try:
-        model_unloaded = read_figures(args.model_unloaded)
-        flat_unloaded = read_figures(args.flat_unloaded, extra=("wire",))
-        model = read_figures(args.model)
-        flat = read_figures(args.flat, extra=("wire",))
+        model = pairs(args.model)
+        flat = pairs(args.flat)
     except (OSError, ValueError) as error:
         print(f"View check {args.corner}: FAIL, {error}")
         return 1
 
-    # (port, figure, label, model, flat, allowed or None when not judged)
-    checks = []
     problems = []
-    for port, figure in timed(INPUTS, ("setup", "hold")):
-        checks.append((port, figure, figure, model.get((port, figure)), flat.get((port, figure)), TOLERANCE))
-    unloaded = "late 0 fF"
-    loaded = f"late {args.load:g} fF"
-    early = f"early {args.load:g} fF"
-    for port in bits(OUTPUTS):
-        checks.append((port, "late", unloaded, model_unloaded.get((port, "late")),
-                       flat_unloaded.get((port, "late")), TOLERANCE))
-        wire = flat.get((port, "wire"))
-        wire_unloaded = flat_unloaded.get((port, "wire"))
-        if wire is None or wire_unloaded is None:
-            problems.append(f"{port} wire delay missing in the flat timing")
-            allowed = TOLERANCE
-        else:
-            allowed = TOLERANCE + max(wire - wire_unloaded, 0.0)
-        checks.append((port, "late", loaded, model.get((port, "late")), flat.get((port, "late")), allowed))
-        checks.append((port, "early", early, model.get((port, "early")), flat.get((port, "early")), None))
+    if sorted(model) != sorted(flat):
+        problems.append(f"loads {sorted(model)} in the model timing, {sorted(flat)} in the flat timing")
+    loads = sorted(set(model) & set(flat))
+
+    # Inputs from the first load, outputs at every load
+    expected = set()
+    for load in loads:
+        keys = set(flat[load])
+        clock_slews = sorted({key[3] for key in keys})
+        data_slews = sorted({key[4] for key in keys if key[4] is not None})
+        if load == loads[0]:
+            expected |= {(load, port, figure, transition, clock, data)
+                         for port in bits(INPUTS) for figure in INPUT_FIGURES for transition in ("rise", "fall")
+                         for clock in clock_slews for data in data_slews}
+        expected |= {(load, port, figure, transition, clock, None)
+                     for port in bits(OUTPUTS) for figure in OUTPUT_FIGURES for transition in ("rise", "fall")
+                     for clock in clock_slews}
+    if not expected:
+        problems.append("no figures to compare")
 
     rows = []
     worst = {}
-    for port, figure, label, ours, theirs, allowed in checks:
+    for load, port, figure, transition, clock, data in sorted(expected, key=lambda k: (k[1], k[2], k[3], k[0], k[4], k[5] or 0)):
+        key = (port, figure, transition, clock, data)
+        ours = model[load].get(key)
+        theirs = flat[load].get(key)
+        label = f"{figure} {transition}"
+        where = f"{load:g} fF, clock {clock:g} ps" + ("" if data is None else f", data {data:g} ps")
         if ours is None or theirs is None:
             side = " and ".join(s for s, v in (("model", ours), ("flat", theirs)) if v is None)
-            problems.append(f"{port} {label} missing in the {side} timing")
-            rows.append((port, label, ours, theirs, None, allowed))
+            problems.append(f"{port} {label} at {where} missing in the {side} timing")
+            rows.append((port, label, where, ours, theirs, None))
             continue
         difference = ours - theirs
-        rows.append((port, label, ours, theirs, difference, allowed))
-        if allowed is not None and abs(difference) > allowed:
-            problems.append(f"{port} {label} differs by {difference:+.2f} ps, {allowed:.2f} allowed")
-        if label not in worst or abs(difference) > abs(worst[label][1]):
-            worst[label] = (port, difference)
+        rows.append((port, label, where, ours, theirs, difference))
+        if abs(difference) > TOLERANCE:
+            problems.append(f"{port} {label} at {where} differs by {difference:+.2f} ps")
+        if figure not in worst or abs(difference) > abs(worst[figure][2]):
+            worst[figure] = (port, f"{transition}, {where}", difference)
 
-    known = set(timed(INPUTS, ("setup", "hold")) + timed(OUTPUTS, ("late", "early")))
-    for name, figures in (("model", model), ("model", model_unloaded), ("flat", flat), ("flat", flat_unloaded)):
-        wires = set(timed(OUTPUTS, ("wire",))) if name == "flat" else set()
-        for key in sorted(set(figures) - known - wires):
-            problems.append(f"{key[0]} {key[1]} in the {name} timing is not a figure of the functional mode's ports")
+    for load in loads:
+        for name, figures in (("model", model[load]), ("flat", flat[load])):
+            for key in sorted(set(figures) - {k[1:] for k in expected if k[0] == load}, key=str):
+                if key[0] not in bits(INPUTS) + bits(OUTPUTS):
+                    problems.append(f"{key[0]} in the {name} timing is not a timed port of the functional mode")
 
     def cell(value):
         return "missing" if value is None else f"{value:.2f}"
 
     with open(args.out, "w") as table:
-        table.write(f"Port timing at {args.corner}, Liberty model against flat netlist (ps)\n")
-        table.write(f"Tolerance {TOLERANCE:.2f} ps ({REASON}); late figures at {args.load:g} fF may also differ "
-                    f"by the delay that the load adds to the port wire; early figures are not judged\n\n")
-        table.write(f"{'port':<18} {'figure':<12} {'model':>9} {'flat':>9} {'difference':>10} {'allowed':>9}\n")
-        for port, label, ours, theirs, difference, allowed in rows:
-            limit = "-" if allowed is None else f"{allowed:.2f}"
-            table.write(f"{port:<18} {label:<12} {cell(ours):>9} {cell(theirs):>9} {cell(difference):>10} {limit:>9}\n")
+        table.write(f"Port timing at {args.corner}, Liberty model against flat netlist (ps), "
+                    f"tolerance {TOLERANCE:.2f} ps\n\n")
+        table.write(f"{'port':<18} {'figure':<16} {'at':<32} {'model':>9} {'flat':>9} {'difference':>10}\n")
+        for port, label, where, ours, theirs, difference in rows:
+            table.write(f"{port:<18} {label:<16} {where:<32} {cell(ours):>9} {cell(theirs):>9} {cell(difference):>10}\n")
         if problems:
             table.write("\n")
             for problem in problems:
                 table.write(problem + "\n")
 
-    figures = ", ".join(f"{label} {difference:+.2f} ({port})" for label, (port, difference) in worst.items())
+    summary = "; ".join(f"{figure} {difference:+.2f} ({port}, {where})" for figure, (port, where, difference) in worst.items())
     verdict = "FAIL" if problems else "PASS"
-    print(
-        f"View check {args.corner}: {len(rows)} figures on {len(bits(INPUTS)) + len(bits(OUTPUTS))} ports, "
-        f"worst model - flat in ps: {figures} (early not judged), {len(problems)} problems: {verdict}"
-    )
+    print(f"View check {args.corner}: {len(rows)} figures at loads {', '.join(f'{load:g}' for load in loads)} fF, "
+          f"worst model - flat in ps: {summary}; {len(problems)} problems: {verdict}")
     for problem in problems[:20]:
         print(f"  {problem}")
     return 1 if problems else 0
