@@ -11,6 +11,19 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# Hand-off views, committed in views/ and written again by make views
+[[rebuilt]]
+committed = "views/lodgepole.lef"
+built = "build/flow/views/lodgepole.lef"
+
+[[rebuilt]]
+committed = "views/lodgepole_*.lib"
+built = "build/flow/views/lodgepole_*.lib"
+
+[[rebuilt]]
+committed = "views/lodgepole.sdc"
+built = "build/flow/views/lodgepole.sdc"
+
 # Modes
 [[mode]]
 name = "func"
@@ -75,3 +88,94 @@ reason = "an entry is read on clk only after the write pointer that covers it ha
 scheme = "qualified"
 from = ["latency_monitor.read_stamp", "latency_monitor.bypass_stamp"]
 reason = "the ring copies the latency stamps only while its synchronized busy bit is low, when the core holds them"
+
+# Planted faults of the own checks
+#
+# The checks inside the flow's stages (place_check.tcl at the end of
+# placement, and the timing stop in route_check.tcl) get no fault. They have
+# no target of their own and run only while their stage builds, so a fault
+# would have to place or route the block again, in the clean copy as well.
+# The layout faults damage the ECO's results, which exist only in a full
+# build, so they are planted at a release.
+[[fault]]
+name = "four_state_fill_count"
+patch = "tests/faults/fill_count_without_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL fill_ready = x"
+
+[[fault]]
+name = "model_unsigned_operands"
+patch = "tests/faults/unsigned_operands.patch"
+command = "python3 tests/model_test.py"
+says = "FAIL random descriptor"
+
+[[fault]]
+name = "floorplan_fill_pin"
+build = "openroad -no_init -no_splash -exit tests/faults/fill_pin_outside_channel.tcl"
+command = "make check-floorplan"
+says = "pin fill_valid is not in the channel"
+needs = ["build/flow/results/asap7/lodgepole/base/3_place.odb"]
+
+[[fault]]
+name = "reserved_track_database"
+build = "openroad -python -no_splash tests/faults/reserved_track_wire.py"
+command = "make reserved-tracks-database RESULTS=build/flow/results/asap7/lodgepole/eco"
+says = "reserved-tracks: FAIL 1 of"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+
+[[fault]]
+name = "reserved_track_gds"
+build = "python3 tests/faults/reserved_track_shape.py"
+command = "make reserved-tracks-gds RESULTS=build/flow/results/asap7/lodgepole/eco"
+says = "reserved-tracks: FAIL 1 of"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.gds"]
+
+[[fault]]
+name = "scan_link_tied"
+build = "python3 tests/faults/scan_link_tied.py"
+command = "make scan-shift RESULTS=build/flow/results/asap7/lodgepole/eco"
+says = "reaches 1'b0, not scan_in"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.v"]
+
+[[fault]]
+name = "slvt_swap"
+build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make slvt-share RESULTS=build/flow/results/asap7/lodgepole/eco"
+says = "slvt-share: FAIL"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+
+# The views' faults damage the views that make views wrote
+[[fault]]
+name = "abstract_track_obstructed"
+build = "python3 tests/faults/abstract_track_obstructed.py"
+command = "make reserved-tracks-abstract RESULTS=build/flow/results/asap7/lodgepole/eco"
+says = "reserved-tracks: FAIL"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/lef_pin_moved.py"
+command = "make view-pins VIEWS_SOURCE=build/flow/results/asap7/lodgepole/eco"
+says = "drain_valid: rectangles differ"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+
+[[fault]]
+name = "abstract_m7_open"
+build = "python3 tests/faults/abstract_m7_open.py"
+command = "make abstract-routing"
+says = "abstract-routing: FAIL"
+release = true
+
+[[fault]]
+name = "early_model_from_late"
+build = "python3 tests/faults/early_model_from_late.py"
+command = "make view-timing VIEW_CHECK_CORNERS=fast VIEWS_SOURCE=build/flow/results/asap7/lodgepole/eco"
+says = "early fall at 0 fF, clock 5 ps differs"
+release = true
+needs = ["build/flow/results/asap7/lodgepole/eco/6_final.v", "build/flow/results/asap7/lodgepole/eco/6_final.spef"]
