@@ -2,79 +2,103 @@ Lodgepole-SA integration notes
 ==============================
 
 Lodgepole-SA is delivered as a flat hard macro of 178.416 x 248.400 um
-(44,319 um2). Release 1.0 was built and signed off in run R12, whose
-``make signoff`` also wrote the hand-off views below into
-``build/flow/views`` and read them back. Every figure in these notes comes
-from R12 unless it names another run.
+(44,319 um2). Release 1.0.1 was built and signed off in run R13, whose
+``make signoff`` wrote the hand-off views below into ``build/flow/views``,
+read them back, and held the committed copies in ``views/`` to them. Every
+figure in these notes comes from R13 unless it names another run. R13's
+layout is release 1.0's (run R12), file for file.
 
 Views
 -----
 
-=========================  ===============================================================================
-File                       Contents
-=========================  ===============================================================================
-``lodgepole.gds``          layout, with empty cells in place of the SRAMs, which have no layout in the kit
-``lodgepole.lef``          abstract: pins, M7 obstructed on the block's own tracks, other layers whole
-``lodgepole_slow.lib``     timing model at SS (0.63 V, 100 C), functional mode
-``lodgepole_fast.lib``     timing model at FF, functional mode
-``lodgepole.v``            routed netlist, fill and tap cells left out
-``lodgepole.spef``         extracted parasitics
-``lodgepole.sdc``          the constraints that the flow closed the block with
-=========================  ===============================================================================
+=============================  ===============================================================================
+File                           Contents
+=============================  ===============================================================================
+``lodgepole.lef``              abstract: pins, M7 obstructed on the block's own tracks, other layers whole
+``lodgepole_slow_max.lib``     late timing model at SS (0.63 V, 100 C), for ``read_liberty -max``
+``lodgepole_slow_min.lib``     early timing model at SS, for ``read_liberty -min``
+``lodgepole_fast_max.lib``     late timing model at FF
+``lodgepole_fast_min.lib``     early timing model at FF
+``lodgepole.sdc``              the constraints that the flow closed the block with
+``lodgepole.gds``              layout, with empty cells in place of the SRAMs, which have no layout in the kit
+``lodgepole.v``                routed netlist, fill and tap cells left out
+``lodgepole.spef``             extracted parasitics
+=============================  ===============================================================================
 
-Each Liberty file is written in a session with only its own corner loaded,
-because a fast view written alongside the slow one takes the slow clock to
-output and hides hold misses at the NPU level. The constraints that the
-models are written from leave out the NPU's driving cell and output load.
-The timing model would add the driving cell's delay to every input arc,
-and each output table adds the load at the pin to an arrival that would
-already carry the constraints' 10 fF. The models carry the block's clock
-tree latency but neither its on-chip variation nor its clock uncertainty,
-which the block's own sign-off covered. A cell derate at the NPU level
-scales the models' clock-to-output arcs but not their setup and hold
-checks. The SRAMs have typical timing views only, so every path through
-them is an estimate.
+The first six are committed in ``views/``, and sign-off's ``rebuilt``
+check holds them to the ones that the release build writes. The GDS,
+netlist and SPEF stay in the build, and the run record gives their sha256.
+
+Timing models
+-------------
+
+Each corner has two models of the functional mode. The late model gives
+each output its latest arrival after the clock edge and is read for setup;
+the early model gives the earliest change and is read for hold. At the
+NPU level both are read for the corner::
+
+   read_liberty -corner slow -max views/lodgepole_slow_max.lib
+   read_liberty -corner slow -min views/lodgepole_slow_min.lib
+
+A model read without ``-max`` or ``-min`` serves both analyses, so reading
+only the late model leaves hold behind the block's outputs optimistic, by
+up to 89.6 ps at SS (``ring_out_frame``) and 49.6 ps at FF
+(``fill_ready``). OpenSTA keeps only the first of two arcs between the
+same pins, so one file cannot carry both arrivals.
+
+``write_timing_model`` writes the libraries and pins, with one clock to
+output arc an edge from late arrivals and load tables taken from the
+output's driver alone. ``timing_model.py`` replaces the tables of the
+functional ports with the routed block timed flat, with its SPEF, at every
+grid point. Setup and hold are tabled by clock and data transition, and
+clock to output and output slew by clock transition and load. The load is
+the one outside the block, so the output pins carry no capacitance of
+their own, and the delay that the load adds across the port wire inside
+the block is in the tables. The models hold for clock and data transitions
+of 5 to 80 ps and loads of 0 to 48 fF. Each output's ``max_capacitance`` is
+48 fF, or the load at which its slew at SS reaches the kit's 320 ps if
+that is less (16.8 fF on ``drain_data[28]`` at SS, the least). The
+clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the
+earliest and latest clock edge at a register, tabled by clock transition.
+The arcs of ``rst_n``, ``ring_rst_n`` and the scan ports are
+``write_timing_model``'s own.
+
+The models carry the block's clock tree latency but neither its on-chip
+variation nor its clock uncertainty, which the block's own sign-off
+covered. A cell derate at the NPU level scales the models' clock to output
+arcs but not their setup and hold checks. The SRAMs have typical timing
+views only, so every path through them is an estimate.
 
 Timing models read back
 -----------------------
 
-``make view-check`` places one instance of the abstract and each model in
-an OpenROAD session at the model's corner and compares its port timing
-with the routed netlist and SPEF timed flat at the same corner. Both sides
-see clocks of 889 ps and 4 ns, propagated, inputs that switch instantly and
-outputs with no load, then with 10 fF, and no derate or uncertainty. The
-check also holds the abstract's pins to the database by name, layer, edge
-and rectangle, and its size to the die. The figures below are for R12
-(model minus flat, ps).
+``make view-check`` compares the abstract's pins with the database by
+name, layer, edge and rectangle, and its size with the die. It then places
+one instance of the abstract with each corner's two models in an OpenROAD
+session and times it against the routed netlist and SPEF timed flat at the
+same corner. Both sides see clocks of 889 ps and 4 ns, propagated, with no
+derate or uncertainty, outputs loaded with 0, 10 and 48 fF, and clock and
+data transitions of 5, 30 and 80 ps, so that 10 fF and 30 ps fall between
+the tables' points. Every input's setup and hold and every output's late
+and early arrival and slew, for a rise and a fall, must agree within 2 ps.
+The largest differences in R13 (model minus flat, ps) are below.
 
-=================================  ================================  ================================
-Figure                             SS                                FF
-=================================  ================================  ================================
-input setup and hold, 152 inputs   within 0.01                       within 0.01
-clock to output, no load           within 0.01                       within 0.01
-clock to output, 10 fF             -11.4 (``drain_data[5]``)         -15.6 (``drain_data[5]``)
-early clock to output, 10 fF       +89.1 (``ring_out_frame``)        +48.8 (``fill_ready``)
-=================================  ================================  ================================
+=============================  ===========================  ===========================
+Figure                         SS                           FF
+=============================  ===========================  ===========================
+setup, 152 inputs              -0.38 (``fill_addr[4]``)     -0.40 (``fill_valid``)
+hold                           +0.36 (``fill_addr[4]``)     +0.36 (``fill_valid``)
+late clock to output           -0.48 (``drain_data[28]``)   -0.22 (``drain_data[103]``)
+early clock to output          -0.47 (``drain_data[0]``)    -0.24 (``drain_data[41]``)
+output slew                    -0.80 (``drain_valid``)      -0.66 (``drain_valid``)
+=============================  ===========================  ===========================
 
-Input checks and unloaded outputs must agree within 2 ps, which covers the
-interpolation of the load tables. A model's output table adds the driver's
-delay for the load to the unloaded arrival, so it leaves out the delay
-that the load adds across the port wire inside the block. A loaded output
-may therefore read early by up to that added wire delay, which the flat
-runs measure port by port. The worst is ``drain_data[5]``, whose driver
-sits 81 um from its pin, at 11.4 ps of an allowed 29.6 ps at SS and
-15.6 ps at FF. The NPU should allow 16 ps more on the drain port's
-outputs, or time the block flat.
-
-Each model has one clock-to-output arc per edge, taken from late arrivals,
-so its early figure is its late one. The real earliest change comes sooner,
-by up to 48.8 ps at FF on ``fill_ready``, 45.4 ps on ``ring_out_frame``,
-37.8 ps on ``done`` and 26.2 ps on ``drain_valid``, and by up to 10.4 ps
-on ``drain_data``. The four flags are their register ANDed with the
-domain's synchronized reset, and their two paths to the pin differ most.
-The check reports these figures without judging them. Hold at the NPU's
-registers behind these outputs must be checked with these allowances or
-with the block timed flat.
+Release 1.0's models, read the same way, fail by up to 88.2 ps on early
+clock to output (``ring_out_frame`` at SS), 81.0 ps on late clock to output
+at 48 fF (``drain_data[5]`` at FF), 325.7 ps on output slew at 48 fF and
+25.1 ps on hold with 80 ps data transitions. Their early arcs were the late
+ones, their output tables the driver's own, and their input checks single
+values taken with instant edges.
 
 Pins and layers
 ---------------
@@ -111,16 +135,17 @@ violation (``make abstract-routing``).
 Clocks
 ------
 
-The clock tree latency that the timing models carry for a rising edge is
-listed below (ps). The earliest sinks are the SRAM clock pins, which lead
-their registers on purpose (DR8).
+The clock tree latency that the models carry for a rising edge is listed
+below (ps), for clock transitions of 5 and 80 ps at the clock pin. The
+earliest sinks are the SRAM clock pins, which lead their registers on
+purpose (DR8).
 
-============  ============================  ============================
-Clock         SS, earliest / latest sink    FF, earliest / latest sink
-============  ============================  ============================
-``clk``       223 / 383                     139 / 236
-``ring_clk``  214 / 240                     130 / 149
-============  ============================  ============================
+============  =============================  =============================
+Clock         SS, earliest / latest sink     FF, earliest / latest sink
+============  =============================  =============================
+``clk``       224 / 384 (233 / 392 at 80)    140 / 237 (144 / 241 at 80)
+``ring_clk``  216 / 241 (229 / 254 at 80)    131 / 149 (140 / 156 at 80)
+============  =============================  =============================
 
 The registers behind the ports are within 21.7 ps of their mean arrival
 at SS (361 ps for ``clk``, 277 ps for ``ring_clk``). The port budgets below

@@ -97,9 +97,9 @@ neither of them drains O1.
 Results
 -------
 
-From a sign-off run with ``--only design,bench,coverage,mutants`` on the
-working tree (release 1.0 RTL, this bench and the output bank model), in
-which every bench run passed:
+From the full sign-off run of the release build (run R13, bench and RTL at
+commit dbdffd2), which also ran every bench run on the synthesized and the
+routed netlist with the output bank model (``gatesim``, 24 items passed):
 
 ==============================  ====================================
 Figure                          Result
@@ -111,12 +111,6 @@ workload                        17.09 MACs a cycle over 7,010 cycles
 lines, branches covered         99.75%, 99.68%
 mutants caught                  30 of 30, and 20 of 20 in control
 ==============================  ====================================
-
-A gate-level sign-off run on the ECO build's results
-(``--only gatesim -D results=build/flow/results/asap7/lodgepole/eco``)
-passed every bench run with the output bank model on the synthesized and
-on the final netlist, each from three random starts and from all ones
-(``gatesim``, 24 of 24 items).
 
 Listed misses and weaknesses
 ----------------------------

@@ -22,4 +22,5 @@ R09     d372188  global route     +12.7     0          +14.8      0         n/a 
 R10     68e9a89  GDS, sign-off    +55.5     0          -2.0       0         0      42,493 core     ``r10_release_candidate.rst``
 R11     cf72602  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r11_release.rst``
 R12     b359b16  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r12_release.rst``
+R13     dbdffd2  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r13_release.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -14,7 +14,7 @@ lodgepole,exceptions,13
 lodgepole,hold_slack_ns,0.005541
 lodgepole,max_delays_ns,4.889
 lodgepole,period_ns,0.889
-lodgepole,power_mw,118.012
+lodgepole,power_mw,118.013
 lodgepole,setup_slack_ns,0.055875
 lodgepole,synth_cells,71449
 lodgepole,timed_endpoints,70305

@@ -11,15 +11,15 @@ flat ASAP7 hard macro for a core clock of 1.125 GHz (889 ps at SS, 0.63 V,
 
 ![Routed block: operand banks along the south edge, output banks along the north edge, the logic and its wires between them](runs/r11_routed.png)
 
-The routed block of release 1.0, 178.4 x 248.4 um, in the flow's own
-picture of the routing. Runs R11 and R12 made the same layout and the same
-picture, byte for byte.
+The routed block of releases 1.0 and 1.0.1, 178.4 x 248.4 um, in the
+flow's own picture of the routing. Runs R11, R12 and R13 made the same
+layout and the same picture, byte for byte.
 
 ## Targets and results
 
-Release 1.0 is commit b359b16. Every figure below comes from its release
-build R12 (`make signoff` in a clean clone) and its sign-off runs unless
-the row says otherwise. The SRAMs have typical timing views only, so every
+Release 1.0.1 is commit dbdffd2. Every figure below comes from its
+release build R13 (`make signoff` in a clean clone) and its sign-off runs
+unless the row says otherwise. The SRAMs have typical timing views only, so every
 figure that rests on them is an estimate and is marked so.
 
 | Target | Specification | Measured | Source |
@@ -41,44 +41,55 @@ figure that rests on them is an estimate and is marked so.
 | reserved M7 tracks | no shape of the block, open in the abstract | none of 32,675 M7 shapes on or near one in the database or the GDS; all 930 open in the abstract, every M7 shape inside its obstruction | `make checks` |
 | DRC, LVS | no class of error beyond a stock block's | pass: no marker outside the 19 rules that stock blocks also break, on 90 of 450 windows; GDS metal traced to every pin | sign-off |
 | line and branch coverage | 90% | 99.75%, 99.68% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off |
 | power over the workload | estimate | 118.0 mW (estimate: SRAMs from their Liberty and stated figures) | sign-off |
-| timing models against flat timing | stated tolerance | inputs and unloaded outputs within 0.01 ps; at 10 fF within the port wire's added delay (worst 11.4 ps at SS) | `make view-check` |
+| timing models against flat timing | 2 ps, transitions 5 to 80 ps, loads 0 to 48 fF | setup, hold, late and early clock to output and output slews within 0.80 ps at SS and 0.66 ps at FF | `make view-check` |
 
 ## Status
 
-Release 1.0 is signed off. `make signoff` in a clean clone at b359b16
-(run R12) gave `SIGNOFF PASS lodgepole: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults` with the release bars, after a
-first sign-off run that wrote `runs/signoff.csv`. The hand-off views and
-their checks, the project's own checks and the floorplan check passed, and
-`signoff/pending` holds no row. The `signoff` command is needed to judge
-the block, and only its SIGNOFF PASS counts as sign-off.
+Release 1.0.1 is signed off. `make signoff` in a clean clone at dbdffd2
+(run R13) gave `SIGNOFF PASS lodgepole: 31 passed; not applicable:
+frozen, antenna, levels` with the release bars, the committed views and
+eleven planted faults included, after a first sign-off run that wrote
+`runs/signoff.csv`. The hand-off views and their checks, the project's own
+checks and the floorplan check passed, and `signoff/pending` holds no row.
+The `signoff` command is needed to judge the block, and only its SIGNOFF
+PASS counts as sign-off.
 
 RTL freeze is declared at commit ca3216d: the RTL has not changed since.
 The die outline fixed with it, 178.416 x 248.400 um (44,319 um2) with a
 core of 174.096 x 244.080 um, is a goal of the specification's limits and
 is met.
 
-The release carries the flow of R11 unchanged: scan chains stitched by
-location and reordered by clock leaf (R06, R09), clock trees with the SRAM
-clock lead (DR8), repair at both corners with the port hold margins of
-R05, detailed routing to 0 violations, and the ECO stage, which judges the
-extracted block with port budgets from the routed clock arrival (R10). R12
-rebuilt it from synthesis and gave the same netlist and layout as R11. What
-changed are the hand-off views: the abstract leaves the reserved M7 tracks
-open, the timing models no longer count the output load twice, and both
-are read back (`doc/integration.rst`).
+Release 1.0.1 keeps release 1.0's layout: R13 rebuilt it from synthesis
+and gave the same routed netlist and DEF as a rebuild of 1.0's stage
+inputs, and the same GDS and SPEF but for their dates
+(`runs/r13_release.rst`, with the sha256 of each). What changed since 1.0:
+
+- Timing models. Each corner has a late model for setup and an early one
+  for hold, with every table taken from the routed block timed flat, by
+  clock and data transition and by load. `make view-check` judges them at
+  three loads and three transitions within 2 ps. Release 1.0's models fail
+  it by up to 88 ps (early clock to output).
+- Views committed. The abstract, the four models and the SDC are in
+  `views/`, and sign-off's `rebuilt` check holds them to the release
+  build's.
+- Planted faults. Each own check that a planted change can reach is a
+  `[[fault]]`, so every release run damages a copy and sees the check
+  fail (eleven faults).
+- Bench. The specification now says when each bank is enabled, and our
+  model of the 256x256 macro fails a run when an output word is read twice
+  after one write or before it is written. Mutant 9 (a wasted O0 read in
+  every O1 drain read) is now caught.
 
 Known weak points:
 
 - The binding paths are the `drain_ready` port paths (+55.9 ps at SS).
 - Hold inside the block is met with 5.5 ps at FF. Flat timing at the NPU
   level can read a block's internal hold a few ps worse.
-- The timing models have one clock-to-output arc per edge, from late
-  arrivals, so their early clock to output is up to 48.8 ps late at FF
-  (`fill_ready`). Loaded outputs with long port wires read up to 11.4 ps
-  (SS) early. The integration notes give the allowances.
+- The timing models cover the functional mode. The arcs of the resets and
+  the scan ports are `write_timing_model`'s, from instant edges, and were
+  not read back.
 - OpenROAD's global router closes the reserved M7 tracks over the abstract,
   since it widens a block's obstructions by the largest M7 spacing. The
   NPU's streams need route guides there.
@@ -88,7 +99,8 @@ Known weak points:
   fixes rest on the extraction after the new route (R11).
 - The north-west strip and a band east of the array stay sparsely filled,
   since the cells take about 26% of the fixed core (R09).
-- The testbench's listed misses are in `doc/verification.rst`.
+- The operand banks' enables are not checked by the bench. The testbench's
+  listed misses are in `doc/verification.rst`.
 
 ## Building
 
@@ -105,14 +117,15 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 | `make place` | synthesis, floorplan, power grid and placement |
 | `make final` | every stage to the routed database and its GDS |
 | `make eco` | the ECO stage on the routed database (FLOW_VARIANT `eco`) |
-| `make signoff` | every stage to GDS, the ECO, a sign-off run that records the figures and one with the release bars on the ECO's results, `make views`, `make checks` and the floorplan check |
-| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks in the database, the GDS and the abstract, SLVT share |
-| `make views` | hand-off views in `build/flow/views` (Liberty at the slow and fast corners, each from a session of its own, abstract LEF, GDS, netlist, SPEF and SDC), then `make view-check` and `make abstract-routing` |
-| `make view-check` | the abstract's pins and size against the database, and each timing model around one instance against the netlist and SPEF timed flat |
+| `make signoff` | every stage to GDS, the ECO, `make views`, a sign-off run that records the figures and one with the release bars on the ECO's results, `make checks`, the floorplan check, and the sha256 of the layout files and views |
+| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks in the database, the GDS and the abstract (`reserved-tracks-database`, `-gds`, `-abstract`), SLVT share |
+| `make views` | hand-off views in `build/flow/views` (late and early Liberty at the slow and fast corners from flat timing, abstract LEF, GDS, netlist, SPEF and SDC), then `make view-check` and `make abstract-routing` |
+| `make view-check` | `view-pins`: the abstract's pins and size against the database; `view-timing`: each corner's two models around one instance against the netlist and SPEF timed flat, at 0, 10 and 48 fF and 5, 30 and 80 ps |
 | `make abstract-routing` | eight NPU streams routed across the abstract with guides, every M7 wire over it on a reserved track |
 
 `build/` holds every result. Stages rerun when the content of their inputs
-changes.
+changes. `views/` holds the committed copies of the text views, which
+`make views` writes again.
 
 ## Documents
 
@@ -120,5 +133,5 @@ changes.
 - `doc/interface.rst`: ports, memories, descriptor, ring and reset behaviour
 - `doc/design_review.rst`: review findings with their fixes and covering tests
 - `doc/verification.rst`: the testbench's runs, results and listed misses
-- `doc/integration.rst`: hand-off views, pins, supplies, clock latency, scan and reset for the NPU level
+- `doc/integration.rst`: hand-off views and how to read the timing models, pins, supplies, clock latency, scan and reset for the NPU level
 - `runs/`: the table of runs and a record of each run that decided something
