@@ -2,9 +2,27 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 CORES     ?= 8
-BUILD     ?= build/flow
-CONFIG    ?= flow/config.mk
 TOML      ?= signoff/lodgepole.toml
+
+# ORFS_ARGS gives the flow settings of a trial on make's command line; they
+# count in the stage keys.
+
+# Variants of the layout: base (release 1.0.1) and compact. Each has its own
+# flow configuration and build folder, and its ECO writes FLOW_VARIANT
+# VARIANT_eco (eco for the base).
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+BUILD       ?= build/flow
+CONFIG      ?= flow/config.mk
+ECO_VARIANT := eco
+else
+BUILD       ?= build/$(VARIANT)
+CONFIG      ?= flow/$(VARIANT).mk
+ECO_VARIANT := $(VARIANT)_eco
+endif
+ifeq ($(wildcard $(CONFIG)),)
+$(error no flow configuration $(CONFIG) for VARIANT $(VARIANT))
+endif
 
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -15,17 +33,18 @@ VERILOG_FILES ?= $(call design_field,d['files'])
 SDC_FILE      ?= $(call design_field,d['flow']['sdc'])
 
 WORK    := $(abspath $(BUILD))
-RESULTS := $(WORK)/results/asap7/lodgepole/base
+RESULTS := $(WORK)/results/asap7/lodgepole/$(VARIANT)
 STAMPS  := $(BUILD)/stamps
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line: the platform's own entries, and DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ANY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(WORK) NUM_CORES=$(CORES) \
 	VERILOG_FILES="$(abspath $(VERILOG_FILES))" SDC_FILE="$(abspath $(SDC_FILE))" \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
+ORFS = $(ORFS_ANY) FLOW_VARIANT=$(VARIANT)
 
 # Stage inputs besides the stage before. Synthesis reads only the design
 # description's flow fields, so a change to the bench's runs leaves it be.
@@ -43,8 +62,16 @@ route_inputs     = flow/scripts/route_pre.tcl flow/scripts/reserved_tracks.tcl \
 final_inputs     = flow/scripts/final_rc.tcl flow/scripts/final_check.tcl
 eco_inputs       = flow/scripts/eco.tcl
 
+# A variant's own scripts, and its configuration besides the base's
+ifneq ($(VARIANT),base)
+floorplan_inputs += $(wildcard flow/scripts/$(VARIANT)/*.tcl)
+SECTION_FILES := flow/config.mk $(CONFIG)
+else
+SECTION_FILES := $(CONFIG)
+endif
+
 # The lines of one settings group of the flow configuration
-section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing|ECO)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(CONFIG)
+section = awk 'FNR == 1 {on = 0} /^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing|ECO)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(SECTION_FILES)
 
 # A stage runs again when the hash of its inputs changes, or when its database
 # is missing. The key holds that hash and the done stamp the hash it was last
@@ -54,7 +81,7 @@ section = awk '/^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Fin
 define stage
 $(STAMPS)/$(1).key: $(if $(2),$(STAMPS)/$(2).key) FORCE
 	@mkdir -p $(STAMPS)
-	@{ $(if $(2),cat $(STAMPS)/$(2).key;,openroad -version; yosys -V; echo "$(DONT_USE)"; $(design_flow_fields);) \
+	@{ $(if $(2),cat $(STAMPS)/$(2).key;,openroad -version; yosys -V; echo "$(DONT_USE)"; $(if $(ORFS_ARGS),echo '$(ORFS_ARGS)';) $(design_flow_fields);) \
 	   $$(call section,$(3)); cat $$(or $$($(1)_inputs),/dev/null); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 	@if cmp -s $$@ $(STAMPS)/$(1).done; then touch -r $(STAMPS)/$(1).done $$@; fi
@@ -77,7 +104,7 @@ $(eval $(call stage,final,route,Finishing,6_final.odb,do-final do-gds))
 # ECO on the routed database, as FLOW_VARIANT eco: the script writes the
 # edited database as eco's 6_1_fill, and the flow's last steps make its
 # report, netlist and GDS. Sign-off reads eco's results.
-ECO_RESULTS := $(WORK)/results/asap7/lodgepole/eco
+ECO_RESULTS := $(WORK)/results/asap7/lodgepole/$(ECO_VARIANT)
 
 $(STAMPS)/eco.key: $(STAMPS)/final.key FORCE
 	@{ cat $(STAMPS)/final.key; $(call section,ECO); cat $(eco_inputs); } | sha256sum > $@.new
@@ -85,16 +112,29 @@ $(STAMPS)/eco.key: $(STAMPS)/final.key FORCE
 	@if cmp -s $@ $(STAMPS)/eco.done; then touch -r $(STAMPS)/eco.done $@; fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE)
-	rm -rf $(ECO_RESULTS) $(WORK)/objects/asap7/lodgepole/eco
+	rm -rf $(ECO_RESULTS) $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
-	cp -r $(WORK)/objects/asap7/lodgepole/base $(WORK)/objects/asap7/lodgepole/eco
+	cp -r $(WORK)/objects/asap7/lodgepole/$(VARIANT) $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS_ANY) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	@cp $< $@
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
+
+# The content key of every stage, from its inputs alone: a stage runs again
+# exactly when its key changes
+STAGES := synth floorplan place cts route final eco
+
+.PHONY: stage-keys
+stage-keys: $(foreach stage,$(STAGES),$(STAMPS)/$(stage).key)
+	@for stage in $(STAGES); do printf '%s %-9s %s\n' $(VARIANT) $$stage "$$(cut -d' ' -f1 $(STAMPS)/$$stage.key)"; done
+
+# One ORFS step of this variant's flow, outside the stamps: a trial's global
+# route, for one, with make orfs-do-5_1_grt after make cts
+orfs-%:
+	$(ORFS) $*
 
 # Run one stage again from the database of the stage before
 redo-%:
@@ -108,11 +148,11 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: bench
 bench:
-	signoff run $(TOML) -j $(CORES) --only $(BENCH_CHECKS) --out $(BUILD)/bench
+	signoff run $(TOML) -D variant=$(VARIANT) -j $(CORES) --only $(BENCH_CHECKS) --out $(BUILD)/bench
 
 .PHONY: early
 early:
-	signoff run $(TOML) -j $(CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/early
+	signoff run $(TOML) -D variant=$(VARIANT) -j $(CORES) --early $(RESULTS)/3_place.odb --out $(BUILD)/early
 
 # Floorplan and scan targets on the placed database and the flow's settings
 .PHONY: check-floorplan
@@ -120,10 +160,22 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # Picture of the placed block
+# (PICTURE_STAGE=5_1_grt PICTURE_CONGESTION=1: global-route congestion)
+PICTURE_STAGE ?= 3_place
+PICTURE_FILE  ?= $(WORK)/$(PICTURE_STAGE).png
+
 .PHONY: picture
 picture:
-	PICTURE_DATABASE=$(RESULTS)/3_place.odb PICTURE_FILE=$(WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DATABASE=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_FILE=$(PICTURE_FILE) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash -gui flow/scripts/picture.tcl
+
+# Standard-cell utilization of the free core (the core less the banks and
+# their keep-outs) in a database of any stage
+UTILIZATION_STAGE ?= 3_place
+
+.PHONY: utilization
+utilization:
+	DATABASE=$(RESULTS)/$(UTILIZATION_STAGE).odb openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 # Checks that sign-off does not make: a four-state run of the RTL, scan
 # shift through the stitched netlist, the reserved M7 tracks in the routed
@@ -279,7 +331,7 @@ abstract-routing:
 # is kept, and the target fails unless all passed. runs/signoff.csv is
 # committed with the run's record.
 SIGNOFF_RESULTS ?= $(ECO_RESULTS)
-SIGNOFF_RUN = signoff run $(TOML) -j $(CORES) -D results=$(SIGNOFF_RESULTS)
+SIGNOFF_RUN = signoff run $(TOML) -D variant=$(VARIANT) -j $(CORES) -D results=$(SIGNOFF_RESULTS)
 
 .PHONY: signoff
 signoff: eco

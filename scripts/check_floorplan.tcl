@@ -44,32 +44,61 @@ proc property {name} {
 
 # Utilization
 #
-# The outline is sized for the synthesized cells and macros at the target
-# utilization. Width and height are rounded to 0.432 and 2.16 um steps, which
-# moves that figure by less than 0.5 points. After placement the figure also
-# counts scan flops (SDFHx1 is 0.27 um wider than DFFHQNx1, about 2 points for
-# 9,000 flops), taps and the buffers that placement removes and adds. Beyond
-# 4 points the outline no longer fits the design and must be derived again.
-set target [setting CORE_UTILIZATION]
-set aspect [setting CORE_ASPECT_RATIO]
-set synth_utilization [property synth_utilization]
-if {abs($synth_utilization - $target) <= 0.5} {
-  pass [format "outline at %.2f%% of the synthesized area (target %s%% +- 0.5)" $synth_utilization $target]
-} else {
-  fail [format "outline at %.2f%% of the synthesized area, target %s%% +- 0.5" $synth_utilization $target]
-}
-
+# The base outline is sized for the synthesized cells and macros at the
+# target utilization. Width and height are rounded to 0.432 and 2.16 um
+# steps, which moves that figure by less than 0.5 points. After placement
+# the figure also counts scan flops (SDFHx1 is 0.27 um wider than DFFHQNx1,
+# about 2 points for 9,000 flops), taps and the buffers that placement
+# removes and adds. Beyond 4 points the outline no longer fits the design
+# and must be derived again.
+#
+# The compact outline is sized for the estimated routed cells at a target
+# utilization of the free core (the core less the banks' keep-outs). The
+# rounding of width and height lowers that figure by up to 1.5 points, and
+# the placed cells, before the clock tree and the hold buffers, must lie
+# below it.
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
-set utilization [expr {100 * $used / $core_area}]
-if {abs($utilization - $target) <= 4.0} {
-  pass [format "placed utilization %.2f%% (target %s%% +- 4)" $utilization $target]
+set aspect [setting CORE_ASPECT_RATIO]
+if {[odb::dbDoubleProperty_find $block compact_keepout_area] eq "NULL"} {
+  set target [setting CORE_UTILIZATION]
+  set synth_utilization [property synth_utilization]
+  if {abs($synth_utilization - $target) <= 0.5} {
+    pass [format "outline at %.2f%% of the synthesized area (target %s%% +- 0.5)" $synth_utilization $target]
+  } else {
+    fail [format "outline at %.2f%% of the synthesized area, target %s%% +- 0.5" $synth_utilization $target]
+  }
+  set utilization [expr {100 * $used / $core_area}]
+  if {abs($utilization - $target) <= 4.0} {
+    pass [format "placed utilization %.2f%% (target %s%% +- 4)" $utilization $target]
+  } else {
+    fail [format "placed utilization %.2f%%, target %s%% +- 4" $utilization $target]
+  }
 } else {
-  fail [format "placed utilization %.2f%%, target %s%% +- 4" $utilization $target]
+  set target [setting COMPACT_CELL_UTILIZATION]
+  set free [expr {$core_area / $dbu / $dbu - [property compact_keepout_area]}]
+  set planned [expr {100 * [property compact_routed_cell_estimate] / $free}]
+  if {$planned <= $target && $planned >= $target - 1.5} {
+    pass [format "outline holds the estimated routed cells at %.2f%% of the free core (target %s%%, rounding down by up to 1.5)" $planned $target]
+  } else {
+    fail [format "outline holds the estimated routed cells at %.2f%% of the free core, target %s%% (down by up to 1.5)" $planned $target]
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set utilization [expr {100 * $cells / $dbu / $dbu / $free}]
+  if {$utilization <= $planned} {
+    pass [format "placed cells at %.2f%% of the free core, below the planned %.2f%%" $utilization $planned]
+  } else {
+    fail [format "placed cells at %.2f%% of the free core, above the planned %.2f%%" $utilization $planned]
+  }
 }
 
 set ratio [expr {double([$core dy]) / [$core dx]}]

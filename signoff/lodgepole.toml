@@ -1,28 +1,20 @@
-include = "signoff/lodgepole.limits.toml"
+# Two variants of the layout share this configuration: base, release
+# 1.0.1's outline, and compact (-D variant=compact), the same block in a
+# smaller outline. Each variant's file holds its build's paths, its views
+# and its own goals.
+include = ["signoff/lodgepole.limits.toml", "signoff/lodgepole-$variant.toml"]
+name = "lodgepole-$variant"
 design = "design.json"
 patience = 4
 
-# ORFS results of FLOW_VARIANT base
 [vars]
-results = "build/flow/results/asap7/lodgepole/base"
+variant = "base"
 
+# The flow's results; make signoff names the ECO's (-D results=...)
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
-
-# Hand-off views, committed in views/ and written again by make views
-[[rebuilt]]
-committed = "views/lodgepole.lef"
-built = "build/flow/views/lodgepole.lef"
-
-[[rebuilt]]
-committed = "views/lodgepole_*.lib"
-built = "build/flow/views/lodgepole_*.lib"
-
-[[rebuilt]]
-committed = "views/lodgepole.sdc"
-built = "build/flow/views/lodgepole.sdc"
 
 # Modes
 [[mode]]
@@ -111,71 +103,71 @@ says = "FAIL random descriptor"
 
 [[fault]]
 name = "floorplan_fill_pin"
-build = "openroad -no_init -no_splash -exit tests/faults/fill_pin_outside_channel.tcl"
-command = "make check-floorplan"
+build = "env FAULT_PATH=$flow/3_place.odb openroad -no_init -no_splash -exit tests/faults/fill_pin_outside_channel.tcl"
+command = "make check-floorplan VARIANT=$variant"
 says = "pin fill_valid is not in the channel"
-needs = ["build/flow/results/asap7/lodgepole/base/3_place.odb"]
+needs = ["$flow/3_place.odb"]
 
 [[fault]]
 name = "reserved_track_database"
-build = "openroad -python -no_splash tests/faults/reserved_track_wire.py"
-command = "make reserved-tracks-database RESULTS=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$eco/6_final.odb openroad -python -no_splash tests/faults/reserved_track_wire.py"
+command = "make reserved-tracks-database VARIANT=$variant RESULTS=$eco"
 says = "reserved-tracks: FAIL 1 of"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+needs = ["$eco/6_final.odb"]
 
 [[fault]]
 name = "reserved_track_gds"
-build = "python3 tests/faults/reserved_track_shape.py"
-command = "make reserved-tracks-gds RESULTS=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$eco/6_final.gds python3 tests/faults/reserved_track_shape.py"
+command = "make reserved-tracks-gds VARIANT=$variant RESULTS=$eco"
 says = "reserved-tracks: FAIL 1 of"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.gds"]
+needs = ["$eco/6_final.gds"]
 
 [[fault]]
 name = "scan_link_tied"
-build = "python3 tests/faults/scan_link_tied.py"
-command = "make scan-shift RESULTS=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$eco/6_final.v python3 tests/faults/scan_link_tied.py"
+command = "make scan-shift VARIANT=$variant RESULTS=$eco"
 says = "reaches 1'b0, not scan_in"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.v"]
+needs = ["$eco/6_final.v"]
 
 [[fault]]
 name = "slvt_swap"
-build = "openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
-command = "make slvt-share RESULTS=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/slvt_swap.tcl"
+command = "make slvt-share VARIANT=$variant RESULTS=$eco"
 says = "slvt-share: FAIL"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+needs = ["$eco/6_final.odb"]
 
 # The views' faults damage the views that make views wrote
 [[fault]]
 name = "abstract_track_obstructed"
-build = "python3 tests/faults/abstract_track_obstructed.py"
-command = "make reserved-tracks-abstract RESULTS=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$views python3 tests/faults/abstract_track_obstructed.py"
+command = "make reserved-tracks-abstract VARIANT=$variant RESULTS=$eco"
 says = "reserved-tracks: FAIL"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+needs = ["$eco/6_final.odb"]
 
 [[fault]]
 name = "abstract_pin_moved"
-build = "python3 tests/faults/lef_pin_moved.py"
-command = "make view-pins VIEWS_SOURCE=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$views python3 tests/faults/lef_pin_moved.py"
+command = "make view-pins VARIANT=$variant VIEWS_SOURCE=$eco"
 says = "drain_valid: rectangles differ"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.odb"]
+needs = ["$eco/6_final.odb"]
 
 [[fault]]
 name = "abstract_m7_open"
-build = "python3 tests/faults/abstract_m7_open.py"
-command = "make abstract-routing"
+build = "env FAULT_PATH=$views python3 tests/faults/abstract_m7_open.py"
+command = "make abstract-routing VARIANT=$variant"
 says = "abstract-routing: FAIL"
 release = true
 
 [[fault]]
 name = "early_model_from_late"
-build = "python3 tests/faults/early_model_from_late.py"
-command = "make view-timing VIEW_CHECK_CORNERS=fast VIEWS_SOURCE=build/flow/results/asap7/lodgepole/eco"
+build = "env FAULT_PATH=$views python3 tests/faults/early_model_from_late.py"
+command = "make view-timing VIEW_CHECK_CORNERS=fast VARIANT=$variant VIEWS_SOURCE=$eco"
 says = "early fall at 0 fF, clock 5 ps differs"
 release = true
-needs = ["build/flow/results/asap7/lodgepole/eco/6_final.v", "build/flow/results/asap7/lodgepole/eco/6_final.spef"]
+needs = ["$eco/6_final.v", "$eco/6_final.spef"]

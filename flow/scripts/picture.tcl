@@ -29,6 +29,18 @@ if {[catch {
     }
   }
 
+  # Global-route congestion over the cells, when asked for: the router's
+  # usage against capacity per grid cell, from the guides in the database
+  if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
+    if {![grt::have_routes]} {
+      error "no global routes in $::env(PICTURE_DATABASE)"
+    }
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_heatmap Routing rebuild
+  }
+
   set die [[ord::get_db_block] getDieArea]
   set um [expr {1.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
   save_image -area [list 0 0 [expr {[$die xMax] * $um}] [expr {[$die yMax] * $um}]] \

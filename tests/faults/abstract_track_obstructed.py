@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-ABSTRACT = "build/flow/views/lodgepole.lef"
+ABSTRACT = os.path.join(os.environ.get("FAULT_PATH", "build/flow/views"), "lodgepole.lef")
 
 with open(ABSTRACT) as lef:
     text = lef.read()

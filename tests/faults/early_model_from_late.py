@@ -7,8 +7,9 @@ import os
 import re
 import sys
 
-LATE = "build/flow/views/lodgepole_fast_max.lib"
-EARLY = "build/flow/views/lodgepole_fast_min.lib"
+VIEWS = os.environ.get("FAULT_PATH", "build/flow/views")
+LATE = os.path.join(VIEWS, "lodgepole_fast_max.lib")
+EARLY = os.path.join(VIEWS, "lodgepole_fast_min.lib")
 
 with open(LATE) as lib:
     late = lib.read()

@@ -1,7 +1,7 @@
 # Deliberate test bug: fill_valid is moved along the south edge to x = 10 um,
 # under the first input bank and outside the channel that holds the fill pins.
 
-set database build/flow/results/asap7/lodgepole/base/3_place.odb
+set database [expr {[info exists ::env(FAULT_PATH)] ? $::env(FAULT_PATH) : "build/flow/results/asap7/lodgepole/base/3_place.odb"}]
 if {![file exists $database]} {
   error "no placed database $database"
 }

@@ -4,7 +4,7 @@ import os
 
 import klayout.db as kdb
 
-LAYOUT = "build/flow/results/asap7/lodgepole/eco/6_final.gds"
+LAYOUT = os.environ.get("FAULT_PATH", "build/flow/results/asap7/lodgepole/eco/6_final.gds")
 M7 = (70, 0)
 
 if not os.path.isfile(LAYOUT):

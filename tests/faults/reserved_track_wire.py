@@ -7,7 +7,7 @@ import os
 
 import odb
 
-DATABASE = "build/flow/results/asap7/lodgepole/eco/6_final.odb"
+DATABASE = os.environ.get("FAULT_PATH", "build/flow/results/asap7/lodgepole/eco/6_final.odb")
 
 if not os.path.isfile(DATABASE):
     raise RuntimeError(f"no routed database {DATABASE}")

@@ -3,7 +3,7 @@
 import os
 import re
 
-NETLIST = "build/flow/results/asap7/lodgepole/eco/6_final.v"
+NETLIST = os.environ.get("FAULT_PATH", "build/flow/results/asap7/lodgepole/eco/6_final.v")
 
 if not os.path.isfile(NETLIST):
     raise SystemExit(f"no netlist {NETLIST}")

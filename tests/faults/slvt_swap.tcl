@@ -1,7 +1,7 @@
 # Deliberate test bug: LVT and RVT cells of the ECO's routed database are swapped
 # to their SLVT twins until SLVT makes up 40% of the standard cells.
 
-set database build/flow/results/asap7/lodgepole/eco/6_final.odb
+set database [expr {[info exists ::env(FAULT_PATH)] ? $::env(FAULT_PATH) : "build/flow/results/asap7/lodgepole/eco/6_final.odb"}]
 if {![file exists $database]} {
   error "no routed database $database"
 }
