@@ -8,6 +8,37 @@ read them back, and held the committed copies in ``views/`` to them. Every
 figure in these notes comes from R13 unless it names another run. R13's
 layout is release 1.0's (run R12), file for file.
 
+Variants
+--------
+
+The block comes in two variants of the same design, RTL, constraints and
+bench. Each has its own views, and the NPU instantiates one of them:
+
+==========================  ==================================  ==================================
+                            ``base`` (release 1.0.1)            ``compact`` (release 1.1)
+==========================  ==================================  ==================================
+die                         178.416 x 248.400 um, 44,319 um2    152.496 x 211.680 um, 32,280 um2
+committed views             ``views/``                          ``views/compact/``
+built by                    ``make signoff``                    ``make signoff VARIANT=compact``
+fill pins (south edge)      142, x = 80.3 to 93.8 um            142, x = 69.1 to 82.7 um
+drain pins (north edge)     131, x = 89.3 to 127.2 um           131, x = 78.4 to 97.8 um
+west pins                   43, y = 162.3 to 246.0 um           43, y = 125.6 to 209.2 um
+reserved M7 tracks          930                                 795
+M9 supply straps            48 VDD, 48 VSS                      43 VDD, 43 VSS
+==========================  ==================================  ==================================
+
+Pin positions are pin centres from the die's origin. Both variants keep
+the pins on the same edges and in the same order; the compact variant's
+lie closer together because its channels are narrower. The reserved
+tracks follow the same rule in both (x = 0.016 + 0.192k um from the
+origin, full height), so the NPU's streams keep their tracks across
+either variant; only their count over the block changes with its width.
+Sixteen compact instances take about 193,000 um2 less of the NPU than
+sixteen base instances.
+
+The rest of these notes describes the base variant and its run R13
+unless a paragraph names the compact variant.
+
 Views
 -----
 

@@ -429,6 +429,70 @@ flow's estimate, because it took a whole bank's current through one node.
 M8 straps run only over the banks: over the cell rows an M8 strap would cut
 the rails of the other net beneath it off from every stack.
 
+Compact variant
+~~~~~~~~~~~~~~~
+
+The ``compact`` variant (``make VARIANT=compact``) is the same block, with
+the same RTL, constraints and budgets, in an outline of about three
+quarters of the base's. The base outline comes from the 46% starting
+utilization, and its cells took 35.7% of the free core (the core less the
+banks and their keep-outs, measured by ``make utilization`` on release
+1.0.1's routed database). The compact outline follows from what the block
+holds instead (``flow/scripts/compact/floorplan.tcl``):
+
+=====================================  ==================================================
+Quantity                               Value
+=====================================  ==================================================
+banks                                  9,799 um2; with their 2 um halos, flush with
+                                       the south or north edge, 11,529 um2 of keep-out
+routed cells                           synthesis (9,672 um2) times the growth that
+                                       release 1.0.1 measured to its routed netlist
+                                       (11,054 um2, a factor of 1.143): 11,055 um2
+free core                              the routed cells at 58% utilization: 19,060 um2
+core                                   30,589 um2 at the aspect of 1.4: 147.8 um wide,
+                                       rounded to 148.176 x 207.360 um (0.432 and
+                                       2.16 um steps)
+die                                    152.496 x 211.680 um = 32,280 um2, 72.8% of the
+                                       base die, under the variant's goal of 33,239 um2
+=====================================  ==================================================
+
+58% is the least utilization of the free core at which the die meets
+33,239 um2 with about 3% to spare; 55% would give 33,600 um2. The south
+edge then sets the channels. Six 256x64 banks take 100.32 um, and two
+halos separate the pairs. The fill pins need one M5 track in two, 142
+pins at 0.096 um, so the middle pair's channel is 13.632 um of rows plus
+its halos, rounded to 17.712 um. The outer two channels share the rest,
+10.800 um each with 6.800 um of rows. A channel must turn two banks' 139
+signal pins each from M4 onto the vertical layers, 278 wires on M3 and M5
+at 0.036 and 0.048 um pitch, which takes 5.7 um, so the outline script
+stops below 6 um of rows.
+
+The arrangement is the base's, for the base's reasons: the fill data
+enters the middle channel and the feed crossbar lies directly above the
+input banks, the array fills the middle, and the drain and transposer
+lie in the central channel between the output banks, below the drain
+pins. The strip west of the output banks is 40.6 um wide, as is the
+central channel. At this utilization the placer fills the north-west
+strip with part of the array, the sequencer and queue lie at the west
+edge below it (x 5 to 50 um, y 50 to 140 um), and the band east of the
+array is filled too (run R14's placement picture). Pins keep their edges and order: fill in the middle channel,
+drain above the central channel, ring, control, clocks, resets and scan
+on the west edge beside the strip.
+
+The power grid is the base's pattern. In this outline the M9 straps meet
+the input channels' rows at other places, and pdngen put stacks where a
+strap only partly covers a channel's rows and added straps of its own in
+channels without one. Such stacks landed on reserved M7 tracks (249 M7
+shapes at x = 125.236 um in the first floorplan). The compact grid
+therefore gives pdngen M7 tracks only on the unreserved tracks 3k + 1
+while it runs, so that every connection through M7 snaps to them, and
+puts the routing tracks back afterwards (``compact/pdn.tcl`` and
+``pdn_post.tcl``).
+
+Measured standard-cell utilization of the free core (19,197 um2), by
+``make utilization``: 54.1% after placement and 57.9% after global
+routing (run R14).
+
 Budgets
 -------
 

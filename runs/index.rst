@@ -23,4 +23,6 @@ R10     68e9a89  GDS, sign-off    +55.5     0          -2.0       0         0   
 R11     cf72602  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r11_release.rst``
 R12     b359b16  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r12_release.rst``
 R13     dbdffd2  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r13_release.rst``
+R14a    81a1480  global route     +3.7      0          +15.0      0         n/a    30,726 core     ``r14_compact_floorplan.rst``
+R14b    81a1480  global route     +7.5      0          +14.9      0         n/a    30,824 core     ``r14_compact_floorplan.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -1,21 +1,21 @@
 name,figure,value
-lodgepole,bench_bypass_latency_cycles,1
-lodgepole,bench_cycles,7010
-lodgepole,bench_macs_per_cycle_x100,1709
-lodgepole,bench_read_latency_cycles,4
-lodgepole,bench_workload_from_ns,1895
-lodgepole,bench_workload_to_ns,7670
-lodgepole,bench_ws_pass_cycles,289
-lodgepole,cell_area_um2,11053.8
-lodgepole,core_area_um2,42493.4
-lodgepole,die_area_um2,44318.5
-lodgepole,excepted_endpoints,3416
-lodgepole,exceptions,13
-lodgepole,hold_slack_ns,0.005541
-lodgepole,max_delays_ns,4.889
-lodgepole,period_ns,0.889
-lodgepole,power_mw,118.013
-lodgepole,setup_slack_ns,0.055875
-lodgepole,synth_cells,71449
-lodgepole,timed_endpoints,70305
-lodgepole,wire_length_um,441340
+lodgepole-base,bench_bypass_latency_cycles,1
+lodgepole-base,bench_cycles,7010
+lodgepole-base,bench_macs_per_cycle_x100,1709
+lodgepole-base,bench_read_latency_cycles,4
+lodgepole-base,bench_workload_from_ns,1895
+lodgepole-base,bench_workload_to_ns,7670
+lodgepole-base,bench_ws_pass_cycles,289
+lodgepole-base,cell_area_um2,11053.8
+lodgepole-base,core_area_um2,42493.4
+lodgepole-base,die_area_um2,44318.5
+lodgepole-base,excepted_endpoints,3416
+lodgepole-base,exceptions,13
+lodgepole-base,hold_slack_ns,0.005541
+lodgepole-base,max_delays_ns,4.889
+lodgepole-base,period_ns,0.889
+lodgepole-base,power_mw,118.013
+lodgepole-base,setup_slack_ns,0.055875
+lodgepole-base,synth_cells,71449
+lodgepole-base,timed_endpoints,70305
+lodgepole-base,wire_length_um,441340

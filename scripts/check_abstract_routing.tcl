@@ -24,10 +24,18 @@ set inst [$block findInst block]
 $inst setLocation 0 $margin
 $inst setPlacementStatus FIRM
 
-# Four streams start on reserved tracks and four on the block's own tracks
-set tracks {300 900 1500 2100 601 1201 1802 2402}
+# Four streams start on reserved tracks and four on the block's own tracks,
+# spread over the block's width
 set first 16
 set pitch 64
+set last [expr {($die_width - $first) / $pitch}]
+set tracks {}
+foreach fraction {0.1 0.35 0.6 0.85} {
+  lappend tracks [expr {3 * round($last * $fraction / 3)}]
+}
+foreach fraction {0.2 0.45 0.7 0.95} offset {1 1 2 2} {
+  lappend tracks [expr {3 * round($last * $fraction / 3) + $offset}]
+}
 foreach bit {0 1 2 3 4 5 6 7} track $tracks {
   set x [expr {$first + $pitch * $track}]
   place_pin -pin_name "south\[$bit\]" -layer M7 -location [list [expr {double($x) / $dbu}] 0.032] \

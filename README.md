@@ -122,10 +122,21 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 | `make views` | hand-off views in `build/flow/views` (late and early Liberty at the slow and fast corners from flat timing, abstract LEF, GDS, netlist, SPEF and SDC), then `make view-check` and `make abstract-routing` |
 | `make view-check` | `view-pins`: the abstract's pins and size against the database; `view-timing`: each corner's two models around one instance against the netlist and SPEF timed flat, at 0, 10 and 48 fF and 5, 30 and 80 ps |
 | `make abstract-routing` | eight NPU streams routed across the abstract with guides, every M7 wire over it on a reserved track |
+| `make stage-keys` | the content key of every stage, from its inputs: a stage reruns exactly when its key changes |
+| `make utilization` | standard-cell utilization of the free core (core less banks and keep-outs) in a database, `UTILIZATION_STAGE=3_place` by default |
+| `make picture` | picture of a database, `PICTURE_STAGE=5_1_grt PICTURE_CONGESTION=1` for the global-route congestion |
+
+Every target takes `VARIANT=base` (the default, release 1.0.1's outline,
+built in `build/flow`) or `VARIANT=compact` (built in `build/compact`,
+with `flow/compact.mk` over the base configuration). The two variants
+share no build file. Sign-off runs take the variant as
+`signoff run signoff/lodgepole.toml -D variant=compact`, and name the
+variants `lodgepole-base` and `lodgepole-compact`.
 
 `build/` holds every result. Stages rerun when the content of their inputs
-changes. `views/` holds the committed copies of the text views, which
-`make views` writes again.
+changes. `views/` holds the committed copies of the base variant's text
+views and `views/compact/` the compact variant's, which `make views`
+writes again.
 
 ## Documents
 
