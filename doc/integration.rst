@@ -1,12 +1,16 @@
 Lodgepole-SA integration notes
 ==============================
 
-Lodgepole-SA is delivered as a flat hard macro of 178.416 x 248.400 um
-(44,319 um2). Release 1.0.1 was built and signed off in run R13, whose
-``make signoff`` wrote the hand-off views below into ``build/flow/views``,
-read them back, and held the committed copies in ``views/`` to them. Every
-figure in these notes comes from R13 unless it names another run. R13's
-layout is release 1.0's (run R12), file for file.
+Lodgepole-SA is delivered as a flat hard macro in two variants: the base
+variant of 178.416 x 248.400 um (44,319 um2, release 1.0.1) and the
+compact variant of 152.496 x 211.680 um (32,280 um2, release 1.1). Release
+1.0.1 was built and signed off in run R13, whose ``make signoff`` wrote the
+hand-off views below into ``build/flow/views``, read them back, and held
+the committed copies in ``views/`` to them. Release 1.1 was built the same
+way in run R15 (``make signoff VARIANT=compact``, views in
+``build/compact/views`` and ``views/compact/``). Every figure in these
+notes comes from R13 unless it names the compact variant or another run.
+R13's layout is release 1.0's (run R12), file for file.
 
 Variants
 --------
@@ -56,8 +60,11 @@ File                           Contents
 ``lodgepole.spef``             extracted parasitics
 =============================  ===============================================================================
 
-The first six are committed in ``views/``, and sign-off's ``rebuilt``
-check holds them to the ones that the release build writes. The GDS,
+The first six are committed in ``views/`` for the base variant and in
+``views/compact/`` for the compact one, and sign-off's ``rebuilt`` check
+holds them to the ones that each variant's release build writes (R13 and
+R15). Both variants' files have the same names, cell name and library
+names, so an NPU reads one variant's set. The GDS,
 netlist and SPEF stay in the build, and the run record gives their sha256.
 
 Timing models
@@ -139,7 +146,9 @@ middle pair of input banks, the drain port's 131 on the north edge, and the cloc
 the west edge. Signals are routed on M2 to M7. The supply pins are 48 VDD
 and 48 VSS straps on M9, and the top level must connect to all of them,
 since the IR drop (2.00%, an estimate because the SRAMs' power comes from
-their typical views) was computed with every strap fed.
+their typical views) was computed with every strap fed. The compact variant
+has 43 VDD and 43 VSS straps, and its drop is 1.91% (VDD) with every
+strap fed (R15, estimate).
 
 Reserved M7 tracks
 ------------------
@@ -178,8 +187,18 @@ Clock         SS, earliest / latest sink     FF, earliest / latest sink
 ``ring_clk``  216 / 241 (229 / 254 at 80)    131 / 149 (140 / 156 at 80)
 ============  =============================  =============================
 
+The compact variant's models (``views/compact``) carry these latencies:
+
+============  =============================  =============================
+Clock         SS, earliest / latest sink     FF, earliest / latest sink
+============  =============================  =============================
+``clk``       219 / 387 (228 / 396 at 80)    141 / 243 (146 / 248 at 80)
+``ring_clk``  206 / 244 (220 / 259 at 80)    126 / 152 (134 / 160 at 80)
+============  =============================  =============================
+
 The registers behind the ports are within 21.7 ps of their mean arrival
-at SS (361 ps for ``clk``, 277 ps for ``ring_clk``). The port budgets below
+at SS (361 ps for ``clk``, 277 ps for ``ring_clk``); in the compact
+variant within 27.1 ps at SS (means 361 ps and 273 ps), by sign-off. The port budgets below
 are the time each signal may take outside the block, counted from that
 mean, with no minimum delay. ``scan_en`` is held low in the functional mode.
 
@@ -224,6 +243,6 @@ stale descriptor in a unit testbench. The release may come at any time
 relative to the clocks, because each domain's synchronizer releases the
 logic two or three cycles of its own clock later.
 
-Hold inside the block was met with 5.5 ps at FF. Flat timing at the NPU
+Hold inside the block was met with 5.5 ps at FF (compact variant: 3.5 ps). Flat timing at the NPU
 level can read hold inside a block a few ps worse than the block alone, so
 the NPU's flat run should check the block's internal hold paths as well.

@@ -112,6 +112,10 @@ lines, branches covered         99.75%, 99.68%
 mutants caught                  30 of 30, and 20 of 20 in control
 ==============================  ====================================
 
+The compact variant's sign-off runs (run R15, at commit cbc7153) ran the
+same bench, coverage and mutants, and ``gatesim`` on its own routed
+netlist (24 items passed), with the same figures as above.
+
 Listed misses and weaknesses
 ----------------------------
 

@@ -117,3 +117,73 @@ and A has 141 fewer hold buffers and the smaller die (32,280 against
 32,369 um2). B does not close at a smaller area, so the compact variant
 keeps the specification's aspect of 1.4: floorplan A. Its run continued
 into detailed routing (below).
+
+Floorplan A routed
+------------------
+
+Detailed routing of A took 36 minutes on 12 threads (peak 27.5 GB) and
+ended with 0 violations, from 23,952 in its first pass (R13: 23,223). The
+final report, with each corner's extracted parasitics, read +18.0 ps of
+setup at SS and +3.5 ps of hold at FF. The ECO's own extraction read
++22.3 ps and +3.5 ps with no slew or capacitance miss, so it found nothing
+to repair and kept the routed block. ``make views VARIANT=compact`` then
+wrote the views that are committed in ``views/compact`` (view check: worst
+0.77 ps at SS and 0.50 ps at FF over 15,624 figures a corner, both on an
+output slew). Its abstract
+routing check first stopped (DRT-1231): the check's streams sat on fixed
+tracks up to 2402, beyond the compact die. The streams are now spread
+over the block's width, and the check passes on both variants' abstracts;
+with M7 left open in the compact abstract it fails (4 of 8 streams off
+the reserved tracks).
+
+A sign-off run of this build without ``--record``
+(``signoff run signoff/lodgepole.toml -D variant=compact -D
+results=build/compact/results/asap7/lodgepole/compact_eco -j 3``) passed
+30 checks and failed only ``record``, since ``runs/signoff.csv`` had no
+figures of ``lodgepole-compact`` yet. Its figures are release 1.1's: the
+release build R15 made the same databases from the same stage inputs.
+
+Why setup falls from +55.9 to +22.2 ps
+--------------------------------------
+
+Sign-off's worst path in both variants starts at ``drain_ready``. The
+same path, ``drain_ready`` to ``sequencer/bank_state[1][0]``, timed with
+OpenSTA from each variant's routed netlist, SDC and SPEF at SS (the flow's
+constraints, so the figures sit 4 to 31 ps from sign-off's):
+
+==========================================  ============  ============
+Part of the path                            R13 (base)    compact
+==========================================  ============  ============
+clock at the register the budget counts     379.1 ps      390.9 ps
+from
+input pin and its buffer                    74.7 ps       95.0 ps
+``drain_port/_3826_`` (AND3x1), load        65.3 ps,      124.2 ps,
+                                            10.7 fF       12.2 fF
+buffer after it                             59.2 ps       none
+sequencer logic to the D pin                153.9 ps      182.0 ps
+clock at ``bank_state[1][0]``               333.1 ps      323.5 ps
+slack                                       +86.6 ps      +18.0 ps
+==========================================  ============  ============
+
+The input's budget counts from the clock at a register near the mean
+arrival, which is 11.8 ps later in the compact tree, and the capturing
+register sits on a leaf 9.6 ps earlier: 21.4 ps of the loss is skew
+against the path. In the compact block the drain port's AND3x1 (RVT)
+drives its three sequencer loads itself, with a 193 ps slew, which slows
+the AO21 after it by 29 ps; the base placement had split that net with a
+buffer and the gate was SLVT. The repair after the tree and at global
+route works until its margin is met and leaves paths that pass, and this
+one passed there (+3.7 ps at global route). The data path is 48.1 ps longer
+in all.
+
+Hold and hold buffers
+---------------------
+
+Hold at FF is +3.5 ps by sign-off (R13: +5.5 ps), on a shift path from
+``array/column[6].row[2].pe/column_data[18]`` into the drain's delay line,
+the same kind of path as the base's worst. The compact block has 2,677
+hold buffers against 2,443: the hold repair at global route found 1,430
+endpoints below its margin. A likely cause, not traced path by path: the
+flops lie closer together at 58% of the free core, so fewer hold paths
+get their delay from wire. ``scan_en``
+keeps +23.8 ps of hold at FF (R13: +36.4 ps).

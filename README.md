@@ -9,98 +9,110 @@ descriptor queue loaded over a daisy-chained configuration ring. It is a
 flat ASAP7 hard macro for a core clock of 1.125 GHz (889 ps at SS, 0.63 V,
 100 C).
 
-![Routed block: operand banks along the south edge, output banks along the north edge, the logic and its wires between them](runs/r11_routed.png)
+![Routed compact block: operand banks along the south edge, output banks along the north edge, the logic and its wires between them](runs/r15_routed.png)
 
-The routed block of releases 1.0 and 1.0.1, 178.4 x 248.4 um, in the
-flow's own picture of the routing. Runs R11, R12 and R13 made the same
-layout and the same picture, byte for byte.
+The routed block of release 1.1 (variant `compact`), 152.5 x 211.7 um, in
+the flow's own picture of the routing (run R15). Release 1.0.1's block,
+178.4 x 248.4 um, is `runs/r11_routed.png`.
+
+## Variants and releases
+
+The block comes in two variants of one design: the same RTL (frozen at
+ca3216d), constraints, budgets, modes, memories and bench. Each variant
+has its own flow settings, build folder, committed views and sign-off
+name.
+
+| Variant | Release | Commit | Run | Die | Views |
+| --- | --- | --- | --- | --- | --- |
+| `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
+| `compact` | 1.1 | cbc7153 | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` |
+
+`make signoff` builds the base variant and `make signoff VARIANT=compact`
+the compact one. The compact outline follows from what the block holds:
+the banks with their keep-outs and the routed cells at 58% of the free
+core, at the specification's aspect of 1.4 (specification, "Compact
+variant"). Its die is 72.8% of the base's, under its own goal of 33,239
+um2, so sixteen compact cores give back about 193,000 um2 of the NPU.
 
 ## Targets and results
 
-Release 1.0.1 is commit dbdffd2. Every figure below comes from its
-release build R13 (`make signoff` in a clean clone) and its sign-off runs
-unless the row says otherwise. The SRAMs have typical timing views only, so every
-figure that rests on them is an estimate and is marked so.
+Every figure comes from the release build named in its column and its
+sign-off runs unless the row says otherwise. The SRAMs have typical timing
+views only, so every figure that rests on them is an estimate and is
+marked so.
 
-| Target | Specification | Measured | Source |
-| --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +55.9 ps WNS, extracted; paths to and from the SRAMs at least +391.6 ps (estimate) | sign-off |
-| hold at every corner | met | +5.5 ps WNS (FF); paths to and from the SRAMs at least +30.8 ps (estimate) | sign-off |
-| scan mode, 10 ns, `scan_en` timed | met | `scan_en` setup +4.57 ns, hold +36.4 ps | sign-off |
-| slew, capacitance | Liberty and sign-off limits | met in both modes at every corner, worst slew 281 of 320 ps | sign-off |
-| SRAM clock lead at FF | at least 40 ps | 52.4 ps, least of the eight banks | flow report |
-| port register clock arrivals | within 5% (44 ps) of their mean | 21.7 ps at SS | sign-off |
-| WS pass of 256 vectors | at most 300 cycles | 289 cycles | bench `ws` |
-| bank read address to PE(0,0) | at most 4 cycles | 4 | bench `ws` |
-| bypass across four PEs | 1 cycle | 1 | bench `split` |
-| MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained over the workload's chains | bench `workload` |
-| starting utilization, aspect | 46%, about 1.4:1 | 45.8%, 1.402 (core 174.1 x 244.1 um) | R02, 33c3a59 |
-| die outline | at most 44,319 um2 (178.416 x 248.400 um) | 178.416 x 248.400 um, 44,319 um2 | sign-off `goals` |
-| SLVT share | at most 35% | 29.09% of 73,512 cells | `make checks` |
-| static IR drop | at most 3% per rail | 2.00% VSS, 1.35% VDD (estimate: SRAM power from their Liberty and stated figures) | sign-off |
-| reserved M7 tracks | no shape of the block, open in the abstract | none of 32,675 M7 shapes on or near one in the database or the GDS; all 930 open in the abstract, every M7 shape inside its obstruction | `make checks` |
-| DRC, LVS | no class of error beyond a stock block's | pass: no marker outside the 19 rules that stock blocks also break, on 90 of 450 windows; GDS metal traced to every pin | sign-off |
-| line and branch coverage | 90% | 99.75%, 99.68% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off |
-| power over the workload | estimate | 118.0 mW (estimate: SRAMs from their Liberty and stated figures) | sign-off |
-| timing models against flat timing | 2 ps, transitions 5 to 80 ps, loads 0 to 48 fF | setup, hold, late and early clock to output and output slews within 0.80 ps at SS and 0.66 ps at FF | `make view-check` |
+| Target | Specification | base, 1.0.1 (R13) | compact, 1.1 (R15) | Source |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +55.9 ps WNS | +22.2 ps WNS | sign-off |
+| hold at every corner | met | +5.5 ps WNS (FF) | +3.5 ps WNS (FF) | sign-off |
+| scan mode, 10 ns, `scan_en` timed | met | `scan_en` setup +4.57 ns, hold +36.4 ps | `scan_en` setup +4.85 ns, hold +23.8 ps | sign-off |
+| slew, capacitance | Liberty and sign-off limits | met, worst slew 281 of 320 ps | met, worst slew 285 of 320 ps | sign-off |
+| SRAM clock lead at FF | at least 40 ps | 52.4 ps, least of the eight banks | 42.1 ps, least of the eight banks | flow report |
+| port register clock arrivals | within 5% (44 ps) of their mean | 21.7 ps at SS | 28.8 ps (FF), 27.1 ps (SS) | sign-off |
+| WS pass of 256 vectors | at most 300 cycles | 289 cycles | 289 cycles | bench `ws` |
+| bank read address to PE(0,0) | at most 4 cycles | 4 | 4 | bench `ws` |
+| bypass across four PEs | 1 cycle | 1 | 1 | bench `split` |
+| MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained | 17.09 sustained | bench `workload` |
+| die outline | at most 44,319 um2; compact at most 33,239 um2 | 44,319 um2 | 32,280 um2 | sign-off `goals` |
+| cells, cell area | | 73,512, 11,054 um2 | 74,241, 11,112 um2 | sign-off |
+| cells over the free core | | 35.7% | 57.9% | `make utilization` |
+| hold buffers | | 2,443 | 2,677 | flow report |
+| routed wire | | 441,340 um | 470,199 um | sign-off |
+| SLVT share | at most 35% | 29.09% | 28.79% | `make checks` |
+| static IR drop | at most 3% per rail | 2.00% VSS, 1.35% VDD (estimate) | 1.80% VSS, 1.91% VDD (estimate) | sign-off |
+| reserved M7 tracks | no shape of the block, open in the abstract | none on or near one; all 930 open in the abstract | none on or near one; all 795 open in the abstract | `make checks` |
+| DRC, LVS | no class of error beyond a stock block's | pass | pass | sign-off |
+| line and branch coverage | 90% | 99.75%, 99.68% | 99.75%, 99.68% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| power over the workload | estimate | 118.0 mW (estimate) | 119.0 mW (estimate) | sign-off |
+| timing models against flat timing | 2 ps, transitions 5 to 80 ps, loads 0 to 48 fF | within 0.80 ps (SS), 0.66 ps (FF) | within 0.77 ps (SS), 0.50 ps (FF) | `make view-check` |
 
 ## Status
 
-Release 1.0.1 is signed off. `make signoff` in a clean clone at dbdffd2
-(run R13) gave `SIGNOFF PASS lodgepole: 31 passed; not applicable:
-frozen, antenna, levels` with the release bars, the committed views and
-eleven planted faults included, after a first sign-off run that wrote
-`runs/signoff.csv`. The hand-off views and their checks, the project's own
-checks and the floorplan check passed, and `signoff/pending` holds no row.
-The `signoff` command is needed to judge the block, and only its SIGNOFF
-PASS counts as sign-off.
+Release 1.1 is the compact variant, signed off by run R15: `make signoff
+VARIANT=compact` in a clean clone at cbc7153, every stage from synthesis.
+Its sign-off run with `--record` and its release run passed, with the
+committed views, the planted faults, the own checks and the floorplan
+check (record `runs/r15_release.rst`). Release 1.0.1, the base variant,
+stays as R13 built it: every stage input of the base variant has the
+content key that R13's build recorded at dbdffd2 (`make stage-keys`), and
+a sign-off run of R13's build at 81a1480 passed with the same figures
+under the base variant's new sign-off name, `lodgepole-base` (record
+`runs/r14_compact_floorplan.rst` and `runs/r15_release.rst`).
+`signoff/pending` holds no row. The `signoff` command is needed to judge
+the block, and only its SIGNOFF PASS counts as sign-off.
 
 RTL freeze is declared at commit ca3216d: the RTL has not changed since.
-The die outline fixed with it, 178.416 x 248.400 um (44,319 um2) with a
-core of 174.096 x 244.080 um, is a goal of the specification's limits and
-is met.
-
-Release 1.0.1 keeps release 1.0's layout: R13 rebuilt it from synthesis
-and gave the same routed netlist and DEF as a rebuild of 1.0's stage
-inputs, and the same GDS and SPEF but for their dates
-(`runs/r13_release.rst`, with the sha256 of each). What changed since 1.0:
-
-- Timing models. Each corner has a late model for setup and an early one
-  for hold, with every table taken from the routed block timed flat, by
-  clock and data transition and by load. `make view-check` judges them at
-  three loads and three transitions within 2 ps. Release 1.0's models fail
-  it by up to 88 ps (early clock to output).
-- Views committed. The abstract, the four models and the SDC are in
-  `views/`, and sign-off's `rebuilt` check holds them to the release
-  build's.
-- Planted faults. Each own check that a planted change can reach is a
-  `[[fault]]`, so every release run damages a copy and sees the check
-  fail (eleven faults).
-- Bench. The specification now says when each bank is enabled, and our
-  model of the 256x256 macro fails a run when an output word is read twice
-  after one write or before it is written. Mutant 9 (a wasted O0 read in
-  every O1 drain read) is now caught.
 
 Known weak points:
 
-- The binding paths are the `drain_ready` port paths (+55.9 ps at SS).
-- Hold inside the block is met with 5.5 ps at FF. Flat timing at the NPU
-  level can read a block's internal hold a few ps worse.
+- The binding paths are the `drain_ready` port paths: +55.9 ps at SS in
+  the base variant and +22.2 ps in the compact one, where the budget's
+  reference register is clocked later, the capturing register earlier and
+  the drain port's gate drives the sequencer without a buffer (R14).
+- Hold inside the block is met with 5.5 ps (base) and 3.5 ps (compact) at
+  FF. Flat timing at the NPU level can read a block's internal hold a few
+  ps worse.
+- The compact variant's output banks lead their registers by 42.1 ps at
+  FF, 2.1 ps above the 40 ps that their hold needs.
 - The timing models cover the functional mode. The arcs of the resets and
   the scan ports are `write_timing_model`'s, from instant edges, and were
   not read back.
 - OpenROAD's global router closes the reserved M7 tracks over the abstract,
   since it widens a block's obstructions by the largest M7 spacing. The
   NPU's streams need route guides there.
-- 2,443 hold buffers remain, 1,157 of them where a scan chain moves from
-  one clock leaf to the next (R11).
+- 2,443 (base) and 2,677 (compact) hold buffers remain, many where a scan
+  chain moves from one clock leaf to the next (R11).
 - The ECO's electrical repair judges nets by wire load models, so its slew
-  fixes rest on the extraction after the new route (R11).
-- The north-west strip and a band east of the array stay sparsely filled,
-  since the cells take about 26% of the fixed core (R09).
+  fixes rest on the extraction after the new route (R11); in both releases
+  it found nothing to repair.
+- The base variant's north-west strip and a band east of its array stay
+  sparsely filled (R09); the compact variant fills its free core to 58%,
+  with part of the array in the north-west strip and 6.5% more wire.
 - The operand banks' enables are not checked by the bench. The testbench's
   listed misses are in `doc/verification.rst`.
+- CI builds and checks the base variant only; the compact variant's
+  placement is checked by its release build.
 
 ## Building
 
