@@ -7038,10 +7038,10 @@ set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/faker
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x256/fakeram7_256x256}]
 ###############################################################################
 # Design Rules
 ###############################################################################
