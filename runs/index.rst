@@ -25,4 +25,6 @@ R12     b359b16  GDS, sign-off    +55.9     0          +5.5       0         0   
 R13     dbdffd2  GDS, sign-off    +55.9     0          +5.5       0         0      42,493 core     ``r13_release.rst``
 R14a    81a1480  global route     +3.7      0          +15.0      0         n/a    30,726 core     ``r14_compact_floorplan.rst``
 R14b    81a1480  global route     +7.5      0          +14.9      0         n/a    30,824 core     ``r14_compact_floorplan.rst``
+R14     81a1480  GDS, sign-off    +22.2     0          +3.5       0         0      30,726 core     ``r14_compact_floorplan.rst``
+R15     b0b6aa8  GDS, sign-off    +22.2     0          +3.5       0         0      30,726 core     ``r15_release.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -2,11 +2,28 @@ R15 Release 1.1, the compact variant
 ====================================
 
 ``make signoff VARIANT=compact CORES=12`` was run in a clean clone at
-commit cbc7153, with ``build/`` linked to an empty folder. It ran every
-stage from synthesis in ``build/compact``, the ECO, ``make views`` with its
-checks, a sign-off run with ``--record``, one with ``--release``, the own
-checks and the floorplan check. The whole target took @ELAPSED@ and exited
-with @RC@.
+commit cbc7153, with ``build/`` linked to an empty folder. It built every
+stage from synthesis in ``build/compact``: synthesis to the routed GDS in
+70 minutes (detailed routing 36), the ECO in 7, which found nothing to
+repair, and the views and their checks in 10. The sign-off run with
+``--record`` then failed one item of ``rebuilt``::
+
+    FAIL  rebuilt      5 of 6 items passed, 1 s
+            fail views/compact/lodgepole.sdc: differs from build/compact/views/lodgepole.sdc
+
+The two files differed only in the order of four lines: write_sdc writes
+each SRAM's per-library-cell derate once for each corner, since one
+Liberty file serves both corners, and the order of the second copy
+differed from R14's build. That run was stopped before its release run.
+Commit b0b6aa8 makes ``make views`` write each such repeated run of lines
+in the order of its first copy (``scripts/sdc_order.py``); on R13's SDC
+this changes nothing. It writes the committed compact SDC again and
+changes no stage input. In the same clone, pulled to b0b6aa8,
+``make signoff VARIANT=compact CORES=12`` reran no stage (every stage key
+equal, below), wrote the views again and ran both sign-off runs, the own
+checks and the floorplan check. That second call took 33 minutes (1,993 s) and
+exited with 0. A build of every stage from synthesis at b0b6aa8 itself
+was not run.
 
 Every stage input of R15 equals that of R14's build of floorplan A
 (``make stage-keys VARIANT=compact``), and R15 gave the same databases
@@ -15,14 +32,34 @@ Every stage input of R15 equals that of R14's build of floorplan A
 Sign-off
 --------
 
-@VERDICTS@
+The recording run and the release run both passed (``r15_signoff.txt``
+holds the release run's report, ``r15_view_check.txt`` the view check)::
+
+    SIGNOFF PASS lodgepole-compact: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS lodgepole-compact: 31 passed; not applicable: frozen, antenna, levels
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  faults       11 of 11 items passed, 277 s
+    PASS  record       22 of 22 items passed, 0 s
+
+The view check (worst 0.77 ps at SS and 0.50 ps at FF, both on an output
+slew), the abstract routing check, the own checks and the floorplan check
+passed::
+
+    FOUR-STATE PASS
+    SCAN PASS
+    reserved-tracks: PASS 0 of 21479 M7 shapes on a reserved track, 0 within spacing of one (database and GDS)
+    reserved-tracks: PASS 0 of 795 reserved tracks obstructed, 0 of 21479 M7 shapes outside the obstruction (abstract)
+    slvt-share: PASS 28.79% SLVT, limit 35%
+    Floorplan check: passed
 
 The compact variant's goal (die at most 33,239 um2) and the
 specification's (at most 44,319 um2) are met at 32,280 um2, and
 ``signoff/pending`` holds no row. The planted faults were planted in
-copies of the compact variant's build: the paths of each fault's build,
-command and needs come from the variant's entries in
-``signoff/lodgepole-compact.toml``.
+copies of the compact variant's build: each fault's build, command and
+needs name the variant's folders through the entries ``flow``, ``eco``
+and ``views`` of ``signoff/lodgepole-compact.toml``, and its commands pass
+``VARIANT=compact`` to make.
 
 Compact against the base
 ------------------------
@@ -63,7 +100,32 @@ buffer at (69.7, 31.3) um, in the fill channel (1.80%). Power rises by
 1.0 mW: clock power by 0.6 mW and switching power by 0.5 mW, with 9% more
 wire capacitance (79.1 against 72.5 pF).
 
-@SHA@
+The ECO's results, sha256, against R14's build of the same stage inputs:
+
+================  ================================================================  =========================
+File              R15                                                               R14
+================  ================================================================  =========================
+``6_final.v``     e9c025c771a73d6cdb9f7e9f6c4ad207bd71b78eb528016e027bb24b9f2dfb5e  equal
+``6_final.def``   375b759e46e0424ff341ce1e26a96a6508f9ef890f023bf74efaf54259354819  equal
+``6_final.gds``   e85312338eac3fcf91e17637132b3d1c4cb2b59c97066dd6579a71a56364f448  equal but for dates
+``6_final.spef``  97154f7f24742fd7b9d28ffcf4803ac0fc267f8f59db666ab962cd442e30bdd9  equal but for ``*DATE``
+================  ================================================================  =========================
+
+The GDS was compared with the date fields of its library and structure
+records left out, and the SPEF without its date line. The compact
+variant's stage keys (``make stage-keys VARIANT=compact``) were equal in
+both calls::
+
+    compact synth     312bebe6b453cae3d123f0b92fee525dc8f7ebffbdd38d9ebd33b80f4b303d4d
+    compact floorplan fe2fff698b267ed254d1503ff63da02398a59cf40c82cbc7af1883ee96e047e3
+    compact place     53468e60ae81153e83d9874762d916ca358e1ac171681931ab42204a44e98451
+    compact cts       b8fc72220972cb7fe3116c807b4b934c1833a398d713d311d7b613d00ed4525d
+    compact route     5da1465a070659a3ec92f10752753905db44d21f61bb4a5b31abd9434dbb069b
+    compact final     38f0c18b8e920ea979fd1c66a6e68b020298fb9e3bdd0ecf1b433c4dc2484c0e
+    compact eco       2e22073b54e00dc74a1512257fae968db8836280da6cdab8bf9ad2393e105ab5
+
+The synthesis key equals the base variant's, since the two share every
+synthesis input.
 
 Layout picture: ``r15_routed.png``, the flow's own picture of the routing
 of the ECO's result.

@@ -25,7 +25,7 @@ name.
 | Variant | Release | Commit | Run | Die | Views |
 | --- | --- | --- | --- | --- | --- |
 | `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
-| `compact` | 1.1 | cbc7153 | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` |
+| `compact` | 1.1 | b0b6aa8 (stages built at cbc7153) | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` |
 
 `make signoff` builds the base variant and `make signoff VARIANT=compact`
 the compact one. The compact outline follows from what the block holds:
@@ -69,11 +69,16 @@ marked so.
 
 ## Status
 
-Release 1.1 is the compact variant, signed off by run R15: `make signoff
-VARIANT=compact` in a clean clone at cbc7153, every stage from synthesis.
-Its sign-off run with `--record` and its release run passed, with the
-committed views, the planted faults, the own checks and the floorplan
-check (record `runs/r15_release.rst`). Release 1.0.1, the base variant,
+Release 1.1 is the compact variant, signed off by run R15. `make signoff
+VARIANT=compact` in a clean clone at cbc7153 built every stage from
+synthesis to the ECO and the views, and its first sign-off run failed
+only on the committed SDC view: write_sdc had put the SRAMs' repeated
+derates in another order. Commit b0b6aa8 fixed that order in `make views`
+and changed no stage input, and `make signoff VARIANT=compact` in the same
+clone at b0b6aa8 reran no stage, wrote the views again, and passed its
+sign-off run with `--record`, its release run, the own checks and the
+floorplan check (record `runs/r15_release.rst`). A build of every stage
+from synthesis at b0b6aa8 itself was not run. Release 1.0.1, the base variant,
 stays as R13 built it: every stage input of the base variant has the
 content key that R13's build recorded at dbdffd2 (`make stage-keys`), and
 a sign-off run of R13's build at 81a1480 passed with the same figures
