@@ -457,8 +457,12 @@ die                                    152.496 x 211.680 um = 32,280 um2, 72.8% 
 =====================================  ==================================================
 
 58% is the least utilization of the free core at which the die meets
-33,239 um2 with about 3% to spare; 55% would give 33,600 um2. The south
-edge then sets the channels. Six 256x64 banks take 100.32 um, and two
+33,239 um2 with about 3% to spare; 56% would give 32,887 um2 and 55%
+33,406 um2. The crossbar's wires are not given area of their own: at 58%
+the global router used at most 45% of a layer's resource (M3), with no
+overflow, and the band above the input banks where the crossbar fans out
+to the channels is the most crowded (run R14). The south edge then sets
+the channels. Six 256x64 banks take 100.32 um, and two
 halos separate the pairs. The fill pins need one M5 track in two, 142
 pins at 0.096 um, so the middle pair's channel is 13.632 um of rows plus
 its halos, rounded to 17.712 um. The outer two channels share the rest,
