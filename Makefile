@@ -62,13 +62,19 @@ route_inputs     = flow/scripts/route_pre.tcl flow/scripts/reserved_tracks.tcl \
 final_inputs     = flow/scripts/final_rc.tcl flow/scripts/final_check.tcl
 eco_inputs       = flow/scripts/eco.tcl
 
-# A variant's own scripts, and its configuration besides the base's
+# A variant's own scripts, and its configuration besides the base's. Its
+# clock tree hooks (cts_*.tcl) count in the clock tree stage, the rest from
+# the floorplan on.
 ifneq ($(VARIANT),base)
-floorplan_inputs += $(wildcard flow/scripts/$(VARIANT)/*.tcl)
+floorplan_inputs += $(filter-out flow/scripts/$(VARIANT)/cts_%,$(wildcard flow/scripts/$(VARIANT)/*.tcl))
+cts_inputs       += $(wildcard flow/scripts/$(VARIANT)/cts_*.tcl)
 SECTION_FILES := flow/config.mk $(CONFIG)
 else
 SECTION_FILES := $(CONFIG)
 endif
+
+# The placement check: a variant's own, where it has one
+PLACE_CHECK := $(firstword $(wildcard flow/scripts/$(VARIANT)/place_check.tcl) flow/scripts/place_check.tcl)
 
 # The lines of one settings group of the flow configuration
 section = awk 'FNR == 1 {on = 0} /^\# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing|ECO)$$/ {on = 0} /^\# ($(1))$$/ {on = 1} on' $(SECTION_FILES)
@@ -96,7 +102,7 @@ endef
 
 $(eval $(call stage,synth,,Design|Synthesis,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage,floorplan,synth,Floorplan,2_floorplan.odb,do-floorplan))
-$(eval $(call stage,place,floorplan,Placement,3_place.odb,do-place run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check))
+$(eval $(call stage,place,floorplan,Placement,3_place.odb,do-place run RUN_SCRIPT=$(CURDIR)/$(PLACE_CHECK) RUN_LOG_NAME_STEM=3_6_place_check))
 $(eval $(call stage,cts,place,Clock tree,4_cts.odb,do-cts))
 $(eval $(call stage,route,cts,Routing,5_route.odb,do-route))
 $(eval $(call stage,final,route,Finishing,6_final.odb,do-final do-gds))
@@ -122,6 +128,47 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done $(if $(wildcard $(ECO
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
+
+# Metal-only ECO on the released ECO database, as FLOW_VARIANT
+# VARIANT_metal. The patch PATCH (eco/NAME.tcl) changes connections only.
+# The changed nets are routed on MIN_ROUTING_LAYER to METAL_ECO_TOP_LAYER
+# around every other wire, and the flow's last steps make the report,
+# netlist, SPEF and GDS.
+#
+# The stage starts from the ECO's results as they stand and never builds
+# them again, because a metal-only change must sit on exactly the released
+# layout. Its copy, start.odb, is the reference of the verification and of
+# sign-off's [frozen] table.
+PATCH               ?=
+METAL_ECO_TOP_LAYER ?= M4
+METAL_ECO_VARIANT   := $(VARIANT)_metal
+METAL_ECO_RESULTS   := $(WORK)/results/asap7/lodgepole/$(METAL_ECO_VARIANT)
+
+METAL_ECO_ORFS = $(ORFS_ANY) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_PATCH=$(abspath $(PATCH)) \
+	METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) METAL_ECO_RESULT=$(METAL_ECO_RESULTS)/6_1_fill.odb
+metal_eco_step = $(METAL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: metal-eco
+metal-eco: $(ECO_RESULTS)/6_final.odb
+	@test -f "$(PATCH)" || { echo "metal-eco: PATCH=eco/NAME.tcl names no file"; exit 1; }
+	rm -rf $(foreach kind,results objects logs reports,$(WORK)/$(kind)/asap7/lodgepole/$(METAL_ECO_VARIANT))
+	mkdir -p $(METAL_ECO_RESULTS)
+	cp -r $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT) $(WORK)/objects/asap7/lodgepole/$(METAL_ECO_VARIANT)
+	cp $(ECO_RESULTS)/6_final.odb $(METAL_ECO_RESULTS)/start.odb
+	$(call metal_eco_step,patch,7_1_patch)
+	$(call metal_eco_step,route,7_2_route)
+	$(call metal_eco_step,splice,7_3_splice)
+	$(call metal_eco_step,verify,7_4_verify)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/
+	$(METAL_ECO_ORFS) do-6_report do-gds
+
+# Sign-off of a metal-only ECO, under the variant's own metal name
+# (METAL_SIGNOFF_ARGS=--record records its figures)
+METAL_SIGNOFF_ARGS ?=
+
+.PHONY: metal-signoff
+metal-signoff:
+	signoff run $(TOML) -D variant=$(VARIANT)-metal -j $(CORES) $(METAL_SIGNOFF_ARGS) --out $(BUILD)/signoff_metal
 
 # The content key of every stage, from its inputs alone: a stage runs again
 # exactly when its key changes
@@ -180,8 +227,8 @@ utilization:
 # Checks that sign-off does not make: a four-state run of the RTL, scan
 # shift through the stitched netlist, the reserved M7 tracks in the routed
 # database, the GDS and the abstract (written by make views), each also a
-# target of its own, and the SLVT share. FOUR_STATE_ARGS=+no_reset shows the
-# four-state check fail.
+# target of its own, the SLVT share, and the compact variant's spare
+# cells. FOUR_STATE_ARGS=+no_reset shows the four-state check fail.
 CHECKS     ?= $(BUILD)/checks
 PYTHON_EXE ?= python3
 ABSTRACT   ?= $(WORK)/views/lodgepole.lef
@@ -213,9 +260,23 @@ reserved-tracks-abstract:
 slvt-share:
 	DATABASE=$(RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 
+# Spare cells (compact only): count, unused, and the largest distance from
+# a standard cell to the nearest unused spare of each kind, which the
+# specification limits to SPARE_REACH um
+SPARE_REACH ?= 20
+
+.PHONY: spare-cells
+spare-cells:
+	openroad -python -no_splash scripts/spare_cells.py $(RESULTS)/6_final.odb $(SPARE_REACH)
+
+CHECK_LIST := four-state scan-shift reserved-tracks slvt-share
+ifneq ($(VARIANT),base)
+CHECK_LIST += spare-cells
+endif
+
 checks:
 	status=0; \
-	for check in four-state scan-shift reserved-tracks slvt-share; do \
+	for check in $(CHECK_LIST); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -225,6 +286,7 @@ checks:
 # netlist, SPEF and SDC. write_timing_model runs in a session a corner,
 # and its tables are then replaced by flat timing of the routed block at
 # every grid point (timing_model.py), one session a corner and output load.
+# A variant with spare cells also gets the list of its spare clusters.
 # The committed copies in views/ are compared with these by sign-off. The
 # SDC's repeated SRAM derates are put in one order (sdc_order.py), since
 # write_sdc's order of their second copy varies from run to run.
@@ -271,6 +333,8 @@ views:
 	    --out-max $(VIEWS_DIR)/lodgepole_$${corner}_max.lib --out-min $(VIEWS_DIR)/lodgepole_$${corner}_min.lib || exit 1; \
 	done
 	for kind in gds v spef; do cp $(VIEWS_SOURCE)/6_final.$$kind $(VIEWS_DIR)/lodgepole.$$kind; done
+	$(if $(filter-out base,$(VARIANT)),openroad -python -no_splash scripts/spare_cells.py \
+	  $(VIEWS_SOURCE)/6_final.odb $(SPARE_REACH) $(VIEWS_DIR)/lodgepole_spares.csv)
 	python3 scripts/sdc_order.py $(VIEWS_SOURCE)/6_1_fill.sdc $(VIEWS_WORK)/6_1_fill_ordered.sdc
 	{ echo "# Generated by make views: the constraints of the signed-off block ($(notdir $(VIEWS_SOURCE)) 6_1_fill.sdc)"; \
 	  cat $(VIEWS_WORK)/6_1_fill_ordered.sdc; } > $(VIEWS_DIR)/lodgepole.sdc

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements alone, twice: once before
 any design work (DR1 to DR8) and once more by reading the plan and the
 requirements (SR1 to SR6). The changes of run R09 were reviewed later
-(TR1 to TR5). Each row gives the failing case, its severity, the fix now
+(TR1 to TR5), and the plan for release 1.2 against the flow, its run
+records and sign-off's help (S1 to S5). Each row gives the failing case, its severity, the fix now
 in the specification or the integration notes, and the test or run that
 covers it. The
 bench runs are named by their ``+test`` plusarg.
@@ -91,4 +92,36 @@ TR5    The read path table still put the bank registers at the macro pins,   min
        script comments kept the control units in the north-west strip, and             stop (GPL-0304) as the reason, and the runs that tried the pins and
        the control units' placement by region was called unsuitable where              the floorplan instead.
        the placer had stopped instead.
+=====  ====================================================================  ========  ====================================================================  ==============================
+
+Release 1.2 plan
+----------------
+
+The plan for the compact variant's spare cells, its metal-only ECO stage
+and its hold margin was read against the flow scripts, the run records and
+sign-off's help on logic, timing and closing before any of it was built.
+
+=====  ====================================================================  ========  ====================================================================  ==============================
+ID     Failing case                                                          Severity  Fix                                                                   Covered by
+=====  ====================================================================  ========  ====================================================================  ==============================
+S1     The spares were to be listed under ``[[allow]]`` as constant          serious   No ``[[allow]]`` entry for the spares.                                the compact variant's first
+       outputs and unread inputs. The structure items judge the block's                                                                                      sign-off run with spares,
+       ports only, so no finding matches, and an entry that matches                                                                                          run R16
+       nothing fails every sign-off run.
+S2     After the scan swap every flop is a scan flop but the reset           serious   Spare flops are ``DFFASRHQNx1``, which the scan steps and checks      placement, ``scan-shift`` and
+       synchronizers' kind. A spare scan flop with a tied clock stops the              leave out. Spare gates are ``dont_touch`` and the flop is not, and    the floorplan check, run R16
+       stitching, one kept off the chains fails the scan shift check, a                ``make spare-cells`` checks that every spare keeps its master and
+       plain flop fails the floorplan check, and a ``dont_touch`` flop                 place.
+       stops the clock tree builder (ODB-0370).
+S3     ``[frozen]`` ``layers`` was to list the layers that may change, so    serious   ``layers`` lists the masks that stay, V7 to M9 at least. The stage    the rehearsal's sign-off run
+       every rerouted wire would fail. Nor does the detailed router route              routes the changed nets in a scratch session from the DEF, with       with ``[frozen]`` judged,
+       only the touched nets: it moves neighbours and clock trunks, and                every other net held as special wires, and splices their wiring       run R17
+       the ECO route of R08 reached 925,639 violations in its first pass.              into the patched database.
+S4     A configuration that includes the block's inherits its name, so the   minor     The rehearsal is a variant of its own, ``compact-metal``, with its    the rehearsal's recorded
+       rehearsal's figures would be held to the release's rows or                      own name and rows in ``runs/signoff.csv``.                            sign-off run, run R17
+       overwrite them with ``--record``.
+S5     The flow's hold margins sit in the base configuration, and the        serious   Every setting, script, check and fault of the release is in the       ``make stage-keys`` for base
+       faults and own checks are shared. A spare check there fails the                 compact variant's own files, and the base stage keys are compared     in runs R16 and R17
+       base variant, which has no spares, and a margin changed there                   with R13's before each landing.
+       rebuilds release 1.0.1 differently.
 =====  ====================================================================  ========  ====================================================================  ==============================

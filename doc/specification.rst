@@ -497,6 +497,75 @@ Measured standard-cell utilization of the free core (19,197 um2), by
 ``make utilization``: 54.1% after placement and 57.9% after global
 routing (run R14).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the compact variant carries spare cells, so that a fix
+found after the base layers are made is a change of metal and vias only.
+The flow adds them (``flow/scripts/compact/spares.tcl``) once global
+placement has spread the cells, as fixed clusters of one row each:
+
+==================  =====  ==============================  =========================================
+Cell                Count  Master                          Use
+==================  =====  ==============================  =========================================
+inverter            2      ``INVx2`` SLVT                  inversion, polarity fixes, delay pairs
+buffer              2      ``BUFx2`` SLVT                  rebuffering a long net, hold delay
+NAND2, NOR2         1 + 1  ``NAND2x1``, ``NOR2x1`` SLVT    gating and decode fixes
+AOI21, OAI21        1 + 1  ``AOI21x1``, ``OAI21x1`` SLVT   and-or and or-and fixes, enables
+AOI22               1      ``AOI22x1`` SLVT                a two-input mux with an inverter (the
+                                                           library has no mux cell)
+XNOR2               1      ``XNOR2x1`` SLVT                compare and parity fixes
+flip-flop           1      ``DFFASRHQNx1`` LVT             a retimed or added state bit
+tie low, tie high   1 + 1  ``TIELOx1``, ``TIEHIx1`` LVT    the cluster's own ties
+==================  =====  ==============================  =========================================
+
+The gates are SLVT because a late fix in this block most likely repairs
+setup at SS, where the drain-port paths bind, and they count in the SLVT
+share. A hold fix takes a spare buffer or an inverter pair. The flip-flop
+is the reset synchronizers' kind,
+which has no scan twin: the scan swap, the chains and the floorplan
+check's scan rule already leave ``DFFASRHQN`` out, while a spare scan
+flop with its clock tied would stop the stitching and one left off the
+chains would fail the scan checks. A flop taken into use is therefore
+not scannable, and a fix that needs a scanned register must use one of
+the block's own.
+
+Every input is tied, a gate's low and the flop's ``CLK`` and ``D`` low,
+its ``RESETN`` and ``SETN`` high, through the cluster's own tie cells, and
+every output is left open. Instances are named ``spare_cNNN_KIND`` and
+their tie nets ``spare_cNNN_low`` and ``spare_cNNN_high``. The spare gates,
+ties and tie nets are ``dont_touch``, so that no repair step resizes,
+buffers or removes them. The flop is not, because the clock tree builder
+stops on a ``dont_touch`` flop (ODB-0370). It has no clock and no timing
+path, so no repair step reaches it, and all spares are placed fixed, so
+that no legalization moves them. ``make spare-cells`` checks on the final
+database that every spare has its planned master, is fixed, and that the
+gates are still ``dont_touch``.
+
+A fix reaches a spare over at most twice the distance from the cells it
+changes to the spare. We allow at most 20 um from any standard cell to the
+nearest unused spare of each kind (Manhattan, between cell centres), so a
+fix adds at most 40 um of wire, about 6 fF and 1.5 kOhm on M3 by the
+platform's wire figures. That is the load of about six gate inputs and a
+few ps at SS, well inside one gate's delay. The free core is cut into
+rectangles between the banks' keep-outs, and each rectangle gets a grid of
+clusters at a pitch of about 14 um. A 14 um grid leaves every point within
+14 um of a cluster centre in the open, and the cells near the keep-outs
+and pin bands reach somewhat further. Clusters stay out of a 10 um band
+along the fill pins and along the drain pins, where the port wires enter
+and the port registers sit, and move to the band's edge instead. A pitch
+of 16 um left cells by the drain pins 21.5 um from a spare flop on release
+1.1's placement, and 14 um left 19.3 um.
+
+The grid gives 111 clusters, 1,221 spares and 222 tie cells, about 1.9%
+of the block's instances. They take 162 um2, 0.8% of the free core. Each
+outer input channel, 6.8 um of rows and 44 um deep, holds three clusters
+of 5.4 um, 1.5% of its rows. The spares' pins give about 8,200 stuck-at
+faults that no pattern can test, since their outputs are unobserved and
+their inputs tied. An ATPG tool classes them as unused or tied faults, so
+test coverage, which leaves those out, does not change, and fault
+coverage, which counts them, falls by about 1.5 points.
+
 Budgets
 -------
 

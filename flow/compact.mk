@@ -33,5 +33,28 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/compact/pdn_post.tcl
 # at its default halo of 10 um). The banks' halo is 2 um.
 export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
+# Placement
+
+# Spare cell clusters, added once global placement has spread the cells
+# (compact/spares.tcl). The pitch keeps every cell within 20 um of a spare
+# of each kind, and the clusters stay 10 um clear of the fill and drain
+# pins. The gates are SLVT, for setup fixes on the slow corner.
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/compact/spares.tcl
+export COMPACT_SPARE_PITCH     = 14
+export COMPACT_SPARE_PIN_DEPTH = 10
+export COMPACT_SPARE_VT        = SL
+
+# Clock tree
+#
+# The bank clock branches are padded against the clock wires as they
+# extract, not as the placement estimate has them (compact/cts_post.tcl)
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/compact/cts_post.tcl
+
 # ECO
 export ECO_RESULTS_DIR = $(WORK_HOME)/results/asap7/lodgepole/compact_eco
+
+# Hold is repaired on the extracted block to 12 ps whenever it is below
+# 10 ps, so that 8 ps stay for flat timing at the NPU level after the new
+# buffers are routed
+export ECO_HOLD_TRIGGER = 10
+export ECO_HOLD_MARGIN  = 12

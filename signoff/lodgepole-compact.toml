@@ -28,3 +28,21 @@ built = "build/compact/views/lodgepole_*.lib"
 [[rebuilt]]
 committed = "views/compact/lodgepole.sdc"
 built = "build/compact/views/lodgepole.sdc"
+
+[[rebuilt]]
+committed = "views/compact/lodgepole_spares.csv"
+built = "build/compact/views/lodgepole_spares.csv"
+
+# Hold inside the block keeps 8 ps at FF for flat timing at the NPU level
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
+
+# Spare cells, which only this variant has
+[[fault]]
+name = "spare_xnor_removed"
+build = "env FAULT_PATH=$eco/6_final.odb openroad -python -no_splash tests/faults/spare_xnor_removed.py"
+command = "make spare-cells VARIANT=$variant RESULTS=$eco"
+says = "xnor2: a cell"
+release = true
+needs = ["$eco/6_final.odb"]

@@ -29,6 +29,30 @@ if {[catch {
     }
   }
 
+  # Spare clusters, when asked for: each cluster's cells in a highlight
+  # colour, and a ruler across it, since a cluster is one row high
+  if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    set um [expr {1.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set clusters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![regexp {^(spare_c\d+)_} $name -> cluster]} continue
+      gui::highlight_inst $name 1
+      set box [$inst getBBox]
+      dict lappend clusters $cluster [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    dict for {cluster corners} $clusters {
+      set xs {}
+      set ys {}
+      foreach {x0 y0 x1 y1} $corners {
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+      }
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 * $um}]
+      gui::add_ruler [expr {[tcl::mathfunc::min {*}$xs] * $um - 1.5}] $y [expr {[tcl::mathfunc::max {*}$xs] * $um + 1.5}] $y "" "" 0
+    }
+  }
+
   # Global-route congestion over the cells, when asked for: the router's
   # usage against capacity per grid cell, from the guides in the database
   if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
