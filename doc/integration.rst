@@ -3,12 +3,14 @@ Lodgepole-SA integration notes
 
 Lodgepole-SA is delivered as a flat hard macro in two variants: the base
 variant of 178.416 x 248.400 um (44,319 um2, release 1.0.1) and the
-compact variant of 152.496 x 211.680 um (32,280 um2, release 1.1). Release
-1.0.1 was built and signed off in run R13, whose ``make signoff`` wrote the
-hand-off views below into ``build/flow/views``, read them back, and held
-the committed copies in ``views/`` to them. Release 1.1 was built the same
-way in run R15 (``make signoff VARIANT=compact``, views in
-``build/compact/views`` and ``views/compact/``). Every figure in these
+compact variant of 152.496 x 211.680 um (32,280 um2, release 1.1, and
+1.2 with spare cells, built but not yet released). Release 1.0.1 was
+built and signed off in run R13, whose ``make signoff`` wrote the hand-off
+views below into ``build/flow/views``, read them back, and held the
+committed copies in ``views/`` to them. Release 1.1 was built the same way
+in run R15 (``make signoff VARIANT=compact``). ``views/compact/`` now holds
+the views of release 1.2's development build, run R16, and release 1.1's
+are at commit b0b6aa8. Every figure in these
 notes comes from R13 unless it names the compact variant or another run.
 R13's layout is release 1.0's (run R12), file for file.
 
@@ -19,7 +21,7 @@ The block comes in two variants of the same design, RTL, constraints and
 bench. Each has its own views, and the NPU instantiates one of them:
 
 ==========================  ==================================  ==================================
-                            ``base`` (release 1.0.1)            ``compact`` (release 1.1)
+                            ``base`` (release 1.0.1)            ``compact`` (1.2, build R16)
 ==========================  ==================================  ==================================
 die                         178.416 x 248.400 um, 44,319 um2    152.496 x 211.680 um, 32,280 um2
 committed views             ``views/``                          ``views/compact/``
@@ -43,6 +45,35 @@ sixteen base instances.
 The rest of these notes describes the base variant and its run R13
 unless a paragraph names the compact variant.
 
+Spare cells
+-----------
+
+From release 1.2 the compact variant carries 111 spare clusters for
+metal-only fixes, placed and fixed by the flow (specification, "Spare
+cells"). Each cluster is one row of 13 cells, 5.4 um wide: two ``INVx2``,
+two ``BUFx2``, one each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+``OAI21x1``, ``AOI22x1`` and ``XNOR2x1`` (all SLVT), one ``DFFASRHQNx1``
+flip-flop and its own ``TIELOx1`` and ``TIEHIx1``. Inputs are tied through
+the cluster's ties (``spare_cNNN_low``, ``spare_cNNN_high``), outputs are
+open, and the flop's clock is tied low and its set and reset high.
+
+================================================  ========
+Region                                            Clusters
+================================================  ========
+band between the input and the output banks       66 (11 x 6)
+strip west of the output banks                    18 (3 x 6)
+central channel between the output banks          18 (3 x 6)
+each of the three input bank channels             3
+================================================  ========
+
+``views/compact/lodgepole_spares.csv`` lists every cluster's lower left
+corner and its unused cells, as ``make views`` writes it from the routed
+database. Every standard cell of the block lies within 20 um (Manhattan)
+of an unused spare of each kind. No cluster lies within 10 um of the fill
+or drain pins. An NPU-level ECO that reaches into the block should use
+the block's own stage (``make metal-eco``), which changes only M1 to M4
+and the vias between them and keeps every other net's wires.
+
 Views
 -----
 
@@ -62,8 +93,8 @@ File                           Contents
 
 The first six are committed in ``views/`` for the base variant and in
 ``views/compact/`` for the compact one, and sign-off's ``rebuilt`` check
-holds them to the ones that each variant's release build writes (R13 and
-R15). Both variants' files have the same names, cell name and library
+holds them to the ones that each variant's release build writes (R13,
+and R16's build for the compact variant). Both variants' files have the same names, cell name and library
 names, so an NPU reads one variant's set. The GDS,
 netlist and SPEF stay in the build, and the run record gives their sha256.
 
@@ -147,8 +178,8 @@ the west edge. Signals are routed on M2 to M7. The supply pins are 48 VDD
 and 48 VSS straps on M9, and the top level must connect to all of them,
 since the IR drop (2.00%, an estimate because the SRAMs' power comes from
 their typical views) was computed with every strap fed. The compact variant
-has 43 VDD and 43 VSS straps, and its drop is 1.91% (VDD) with every
-strap fed (R15, estimate).
+has 43 VDD and 43 VSS straps, and its drop is 1.67% (VDD) and 1.39% (VSS)
+with every strap fed (R16, estimate).
 
 Reserved M7 tracks
 ------------------
@@ -187,18 +218,22 @@ Clock         SS, earliest / latest sink     FF, earliest / latest sink
 ``ring_clk``  216 / 241 (229 / 254 at 80)    131 / 149 (140 / 156 at 80)
 ============  =============================  =============================
 
-The compact variant's models (``views/compact``) carry these latencies:
+The compact variant's models (``views/compact``, from R16's build) carry
+these latencies:
 
 ============  =============================  =============================
 Clock         SS, earliest / latest sink     FF, earliest / latest sink
 ============  =============================  =============================
-``clk``       219 / 387 (228 / 396 at 80)    141 / 243 (146 / 248 at 80)
-``ring_clk``  206 / 244 (220 / 259 at 80)    126 / 152 (134 / 160 at 80)
+``clk``       221 / 390 (230 / 398 at 80)    143 / 247 (148 / 252 at 80)
+``ring_clk``  207 / 243 (222 / 257 at 80)    127 / 148 (135 / 157 at 80)
 ============  =============================  =============================
+
+Release 1.1's compact models (b0b6aa8) had 219 / 387 and 141 / 243 ps for
+``clk`` at 5 ps.
 
 The registers behind the ports are within 21.7 ps of their mean arrival
 at SS (361 ps for ``clk``, 277 ps for ``ring_clk``); in the compact
-variant within 27.1 ps at SS (means 361 ps and 273 ps), by sign-off. The port budgets below
+variant within 25.2 ps at SS (means 372 ps and 274 ps), by sign-off (R16). The port budgets below
 are the time each signal may take outside the block, counted from that
 mean, with no minimum delay. ``scan_en`` is held low in the functional mode.
 
@@ -243,6 +278,9 @@ stale descriptor in a unit testbench. The release may come at any time
 relative to the clocks, because each domain's synchronizer releases the
 logic two or three cycles of its own clock later.
 
-Hold inside the block was met with 5.5 ps at FF (compact variant: 3.5 ps). Flat timing at the NPU
-level can read hold inside a block a few ps worse than the block alone, so
-the NPU's flat run should check the block's internal hold paths as well.
+Hold inside the block is met with 5.5 ps at FF in the base variant. The
+compact variant keeps at least 8 ps at FF inside the block from release
+1.2 on, a goal of its sign-off, because flat timing at the NPU level can
+read a block's internal hold 4 to 6 ps worse than the block alone; R16's
+build keeps 10.7 ps (release 1.1: 3.5 ps). The NPU's flat run should still
+check the block's internal hold paths.

@@ -53,6 +53,24 @@ if {[catch {
     }
   }
 
+  # Nets listed in a file (a metal ECO's changed nets), when asked for: the
+  # GUI's focus on them, highlighted over the cells
+  if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    set listing [open $::env(PICTURE_NETS)]
+    foreach name [split [string trim [read $listing]] \n] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name"
+      }
+      gui::focus_net $net
+      gui::highlight_net $name 0
+    }
+    close $listing
+    foreach layer {M1 M2 M3 M4} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+  }
+
   # Global-route congestion over the cells, when asked for: the router's
   # usage against capacity per grid cell, from the guides in the database
   if {[info exists ::env(PICTURE_CONGESTION)] && $::env(PICTURE_CONGESTION)} {
