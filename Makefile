@@ -11,6 +11,11 @@ TOML      ?= signoff/lodgepole.toml
 # flow configuration and build folder, and its ECO writes FLOW_VARIANT
 # VARIANT_eco (eco for the base).
 VARIANT ?= base
+
+# A metal-only ECO is judged as sign-off variant NAME-metal, whose faults
+# call the flow's targets with that name: they act on variant NAME
+override VARIANT := $(patsubst %-metal,%,$(VARIANT))
+
 ifeq ($(VARIANT),base)
 BUILD       ?= build/flow
 CONFIG      ?= flow/config.mk

@@ -112,9 +112,12 @@ lines, branches covered         99.75%, 99.68%
 mutants caught                  30 of 30, and 20 of 20 in control
 ==============================  ====================================
 
-The compact variant's sign-off runs (run R15, at commit cbc7153) ran the
-same bench, coverage and mutants, and ``gatesim`` on its own routed
-netlist (24 items passed), with the same figures as above.
+The compact variant's sign-off runs (run R15, at commit cbc7153, and run
+R16 with the spare cells) ran the same bench, coverage and mutants, and
+``gatesim`` on their own routed netlists (24 items passed in each), with
+the same figures as above. In R16's netlist the 111 spare flops start at
+random like every other flop and hold that value, since their clocks are
+tied low, and no spare output is read.
 
 Listed misses and weaknesses
 ----------------------------

@@ -52,6 +52,11 @@ foreach net [$block getNets] {
 }
 puts "Metal ECO: $held nets held as special wires, [dict size $changed] nets to route"
 
+# Note that the router checks the corner spacing rule of M2 and M3 (0.020
+# um, against 0.018 um of spacing) only between regular wires, so a changed
+# net can end too near a corner of a held wire. Sign-off's routing check
+# finds such corners (six in run R17).
+
 # Changed nets only, below the frozen masks
 set bottom $::env(MIN_ROUTING_LAYER)
 set top $::env(METAL_ECO_TOP_LAYER)
