@@ -29,5 +29,5 @@ R14     81a1480  GDS, sign-off    +22.2     0          +3.5       0         0   
 R15     b0b6aa8  GDS, sign-off    +22.2     0          +3.5       0         0      30,726 core     ``r15_release.rst``
 R16g    191efa9  global route     +6.6      0          +14.3      0         n/a    30,726 core     ``r16_spare_cells.rst``
 R16     191efa9  GDS, sign-off    +52.2     0          +10.7      0         0      30,726 core     ``r16_spare_cells.rst``
-R17     191efa9  metal ECO, R16   +52.7     0          +11.1      n/a       n/a    30,726 core     ``r17_metal_eco_rehearsal.rst``
+R17     b027e85  metal ECO, R16   +52.2     0          +11.1      n/a       n/a    30,726 core     ``r17_metal_eco_rehearsal.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================
