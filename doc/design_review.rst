@@ -115,11 +115,12 @@ S2     After the scan swap every flop is a scan flop but the reset           ser
        stops the clock tree builder (ODB-0370).
 S3     ``[frozen]`` ``layers`` was to list the layers that may change, so    serious   ``layers`` lists the masks that stay, V7 to M9 at least. The stage    the rehearsal's sign-off run
        every rerouted wire would fail. Nor does the detailed router route              routes the changed nets in a scratch session from the DEF, with       with ``[frozen]`` judged,
-       only the touched nets: it moves neighbours and clock trunks, and                every other net held as special wires, and splices their wiring       run R17
-       the ECO route of R08 reached 925,639 violations in its first pass.              into the patched database.
-S4     A configuration that includes the block's inherits its name, so the   minor     The rehearsal is a variant of its own, ``compact-metal``, with its    the rehearsal's recorded
-       rehearsal's figures would be held to the release's rows or                      own name and rows in ``runs/signoff.csv``.                            sign-off run, run R17
-       overwrite them with ``--record``.
+       only the touched nets: it moves neighbours and clock trunks, and                every other net held as special wires, and splices their wiring       run R17 (``[frozen]`` passed;
+       the ECO route of R08 reached 925,639 violations in its first pass.              into the patched database.                                            ``routing`` failed on six corner
+                                                                                                                                                             spacings against held wires)
+S4     A configuration that includes the block's inherits its name, so the   minor     The rehearsal is a variant of its own, ``compact-metal``, with its    the rehearsal's sign-off run
+       rehearsal's figures would be held to the release's rows or                      own name, so that its rows in ``runs/signoff.csv`` are its own.       under its own name, run R17
+       overwrite them with ``--record``.                                                                                                                     (not recorded, since it failed)
 S5     The flow's hold margins sit in the base configuration, and the        serious   Every setting, script, check and fault of the release is in the       ``make stage-keys`` for base
        faults and own checks are shared. A spare check there fails the                 compact variant's own files, and the base stage keys are compared     in runs R16 and R17
        base variant, which has no spares, and a margin changed there                   with R13's before each landing.

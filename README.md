@@ -32,8 +32,8 @@ name.
 `make signoff` builds the base variant and `make signoff VARIANT=compact`
 the compact one. Release 1.1 is rebuilt by checking out b0b6aa8; from
 release 1.2 on, the compact variant carries spare cells and the metal-only
-ECO stage described below. The compact outline follows from what the block holds:
-the banks with their keep-outs and the routed cells at 58% of the free
+ECO stage described below. The compact outline follows from what the
+block holds: the banks with their keep-outs and the routed cells at 58% of the free
 core, at the specification's aspect of 1.4 (specification, "Compact
 variant"). Its die is 72.8% of the base's, under its own goal of 33,239
 um2, so sixteen compact cores give back about 193,000 um2 of the NPU.
