@@ -2,6 +2,13 @@
 // a pass and shown on the output only at done. The ring samples the outputs
 // while its synchronized copy of busy is low, and busy has by then been high
 // for far longer than that copy takes to rise.
+//
+// Passes issue at least three cycles apart and the read path is four cycles
+// long, so the first operand of one pass can reach PE(0,0) after the next
+// pass has issued its first step (an OS pass right after a pass of one
+// vector). The read count belongs to the newest pass: read_pending counts the
+// first steps issued whose operand has not yet reached PE(0,0), and a
+// corner_first ends the count only when it is the newest pass's own.
 module lp_latency_monitor (
   input  logic       clk,
   input  logic       reset,
@@ -18,6 +25,7 @@ module lp_latency_monitor (
 
   logic       read_counting;
   logic [7:0] read_count;
+  logic [1:0] read_pending;
   logic       bypass_counting;
   logic [7:0] bypass_count;
   logic [7:0] read_measured;
@@ -26,13 +34,23 @@ module lp_latency_monitor (
   // Read path, from the first stream request to PE(0,0)
   always_ff @(posedge clk) begin
     if (reset) begin
+      read_pending <= 2'd0;
+    end else if (issue_first && !corner_first) begin
+      read_pending <= read_pending + 2'd1;
+    end else if (corner_first && !issue_first && read_pending != 2'd0) begin
+      read_pending <= read_pending - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       read_counting <= 1'b0;
       read_count <= 8'd0;
       read_measured <= 8'd0;
     end else if (issue_first) begin
       read_counting <= 1'b1;
       read_count <= 8'd1;
-    end else if (read_counting && corner_first) begin
+    end else if (read_counting && corner_first && read_pending == 2'd1) begin
       read_counting <= 1'b0;
       read_measured <= read_count;
     end else if (read_counting && read_count != 8'hff) begin
