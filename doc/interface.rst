@@ -5,6 +5,8 @@ Lodgepole-SA is one compute core of the camera NPU. It has two clock domains:
 the core clock ``clk`` (889 ps) runs the array, the memories, the fill and
 drain ports, ``start`` and ``done``, and the ring clock ``ring_clk`` (4 ns)
 runs the configuration ring. The clocks are asynchronous to each other.
+Either clock may run slower, as long as the period of ``clk`` stays shorter
+than that of ``ring_clk``.
 Everything below is seen at the ports, and is enough to verify the block
 from. Register-level detail is in the specification.
 
@@ -177,14 +179,16 @@ bank of ``fill_pair`` when ``fill_half[0]`` is set, and
 accepted, and a later beat to a word overwrites an earlier one.
 
 A read by the array has priority over a fill write to the same bank. An
-accepted beat waits in a buffer of four beats until both of its banks are
-free, and ``fill_ready`` falls while the buffer cannot take another beat. No
-accepted beat is lost. A beat that waits holds back the beats behind it,
-including beats to other banks.
+accepted beat waits in a buffer of four beats until the banks that it writes
+are free, and ``fill_ready`` falls while the buffer cannot take another beat.
+No accepted beat is lost. A beat that waits holds back the beats behind it,
+including beats to other banks. An accepted beat is written at the latest
+five cycles after it is accepted, plus every cycle in which a pass reads an
+operand bank.
 
 Where a fill beat and a pass meet on one word, the order is free: the pass
 reads either the old or the new word. Software must not fill a word that a
-running pass reads, nor a word of a bank that it has not yet drained.
+running pass reads.
 
 Descriptor
 ----------
@@ -247,7 +251,7 @@ Hop byte        Action of the core
 
 Byte 1 is the command, and the bytes after it are the payload. A core that
 takes a frame acts on it as follows. The other bytes are forwarded
-unchanged.
+unchanged. A frame with no command byte does nothing.
 
 =========  ============  ==================================================================
 Command    Name          Action
@@ -275,15 +279,15 @@ Byte   Content
 1      bit 0 ``queue_full``, bit 1 ``frame_dropped``, bit 2 ``bad_command``,
        bit 3 ``start_overflow``
 2      ``ROWS``
-3      read latency of the last pass, in ``clk`` cycles
+3      read latency of the last pass, in ``clk`` cycles (0 before the first)
 4      bypass latency of the last split pass, in ``clk`` cycles (0 before the first)
 =====  ==================================================================================
 
-Busy is high while a descriptor runs, an output bank waits to be drained or
-is being drained, or a start grant is pending. Bytes 3 and 4 are stable only
-while the core is not busy. ``queue_full``, ``frame_dropped`` and
-``bad_command`` are cleared by the clear command and by a ring reset.
-``start_overflow`` is cleared only by a core reset.
+Other bits are 0. Busy is high while a descriptor runs, an output bank waits
+to be drained or is being drained, or a start grant is pending. Bytes 3 and
+4 are stable only while the core is not busy. ``queue_full``,
+``frame_dropped`` and ``bad_command`` are cleared by the clear command and
+by a ring reset. ``start_overflow`` is cleared only by a core reset.
 
 Resets
 ------
@@ -303,9 +307,12 @@ A core reset alone:
   ``start_overflow``, and sets the next write bank to O0;
 * leaves the contents of all eight banks as they are, except words that a
   pass or fill was writing in that cycle;
+* discards the accepted fill beats that wait in the buffer;
 * lets the ring keep forwarding. A descriptor frame that overlaps the core
-  reset, or the few ring cycles that the reset takes to cross, is dropped
-  and sets ``frame_dropped``.
+  reset is dropped and sets ``frame_dropped``, and so may one that begins
+  in the three ``ring_clk`` cycles after ``rst_n`` rises. One that ends in
+  the ``ring_clk`` cycle in which ``rst_n`` falls may instead be queued, and
+  is then emptied with the queue without ``frame_dropped``.
 
 A ring reset alone:
 
@@ -332,7 +339,8 @@ Figure                     Bound  Definition
                                   while the core is idle and the drain port is empty
 ``read_latency_cycles``    4      status byte 3: cycles from the edge at which a bank's
                                   request register takes the first stream address of a
-                                  pass to the edge at which PE(0,0) takes the first operand
+                                  pass (from the first stream step where no bank streams)
+                                  to the edge at which PE(0,0) takes the first operand
 ``bypass_latency_cycles``  1      status byte 4: cycles from the edge at which the east
                                   row 0 edge register takes the first east operand of a
                                   split pass to the edge at which PE(0,4) takes it

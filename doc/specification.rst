@@ -607,4 +607,7 @@ P      MACs a cycle
 large  23.6
 =====  ==============
 
-These figures leave out the few cycles of pipeline at each end.
+These figures leave out the pipeline of each chain's last pass. Its bank
+starts to drain only at its ``done``, about 22 cycles after its last vector
+issues at ``ROWS`` = 3, and the next chain's second pass waits for that
+drain, so the pipeline adds to every descriptor of two or more passes.
