@@ -180,11 +180,11 @@ accepted, and a later beat to a word overwrites an earlier one.
 
 A read by the array has priority over a fill write to the same bank. An
 accepted beat waits in a buffer of four beats until the banks that it writes
-are free, and ``fill_ready`` falls while the buffer cannot take another beat.
-No accepted beat is lost. A beat that waits holds back the beats behind it,
-including beats to other banks. An accepted beat is written at the latest
-five cycles after it is accepted, plus every cycle in which a pass reads an
-operand bank.
+are free, and ``fill_ready`` falls while the buffer cannot take another
+beat. No accepted beat is lost, except at a core reset. A beat that waits
+holds back the beats behind it, including beats to other banks. An accepted
+beat is written at the latest five cycles after it is accepted, plus every
+cycle in which a pass reads an operand bank.
 
 Where a fill beat and a pass meet on one word, the order is free: the pass
 reads either the old or the new word. Software must not fill a word that a
