@@ -67,7 +67,7 @@
       "+test=queue,handover",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=frames",
+      "+test=frames,back_to_back",
       "+test=workload",
       "+test=random"
     ]
