@@ -141,8 +141,9 @@ Listed misses and weaknesses
   of ``read_count`` in ``lp_latency_monitor.sv`` inverted. The count is used
   only while ``read_counting`` is set, and the edge that sets it loads the
   count with 1, so the reset value never reaches a port and no test can
-  catch the mutant. Sign-off's equivalence proof of it ran out of its time
-  limit, so the draw counts it as survived (29 of 30 caught).
+  catch the mutant. Sign-off's equivalence proof of it ended without a
+  verdict within its time limit, so the draw counts it as survived (29 of
+  30 caught).
 * A reset pulse shorter than about 14 ns was seen, in a unit testbench, to
   hand the core a stale descriptor. The interface document therefore
   requires each reset pin to stay low for at least 32 ns, and the bench
