@@ -110,9 +110,10 @@ neither of them drains O1.
 Results
 -------
 
-From the full sign-off run of the release build (run R13, bench and RTL at
-commit dbdffd2), which also ran every bench run on the synthesized and the
-routed netlist with the output bank model (``gatesim``, 24 items passed):
+From the full sign-off run of the base variant's 1.0.2 build (run R18,
+RTL at 8b3504a, bench at e7f3ab0), which also ran every bench run on the
+synthesized and the routed netlist with the output bank model
+(``gatesim``, 24 items passed):
 
 ==============================  ====================================
 Figure                          Result
@@ -122,13 +123,15 @@ Figure                          Result
 ``bypass_latency_cycles``       1 (bound 1)
 workload                        17.09 MACs a cycle over 7,010 cycles
 lines, branches covered         99.75%, 99.68%
-mutants caught                  30 of 30, and 20 of 20 in control
+mutants caught                  29 of 30, and 20 of 20 in control
 ==============================  ====================================
 
-The compact variant's sign-off runs (run R15, at commit cbc7153, and run
-R16 with the spare cells) ran the same bench, coverage and mutants, and
-``gatesim`` on their own routed netlists (24 items passed in each), with
-the same figures as above. In R16's netlist the 111 spare flops start at
+Release 1.0.1 (run R13) had 30 of 30 mutants with the RTL before the
+fix, whose draw held other mutants. The compact variant's sign-off runs
+(run R15, at commit cbc7153, and run R16 with the spare cells) ran the
+bench, coverage and mutants of the RTL before the fix, and ``gatesim`` on
+their own routed netlists (24 items passed in each), with the figures of
+R13. In R16's netlist the 111 spare flops start at
 random like every other flop and hold that value, since their clocks are
 tied low, and no spare output is read.
 

@@ -13,21 +13,24 @@ flat ASAP7 hard macro for a core clock of 1.125 GHz (889 ps at SS, 0.63 V,
 
 The compact block of release 1.2's development build, 152.5 x 211.7 um,
 routed, with its 111 spare clusters marked (run R16). Release 1.1's block
-is `runs/r15_routed.png` and release 1.0.1's, 178.4 x 248.4 um,
-`runs/r11_routed.png`.
+is `runs/r15_routed.png` and the base variant's 1.0.2 build, 178.4 x
+248.4 um, `runs/r18_routed.png`.
 
 ## Variants and releases
 
-The block comes in two variants of one design: the same RTL (frozen at
-ca3216d), constraints, budgets, modes, memories and bench. Each variant
-has its own flow settings, build folder, committed views and sign-off
-name.
+The block comes in two variants of one design: the same RTL, constraints,
+budgets, modes, memories and bench. Each variant has its own flow
+settings, build folder, committed views and sign-off name. The RTL was
+frozen at ca3216d, and one defect has been fixed since, at 8b3504a: status
+byte 3 read 1 instead of 4 after an OS pass taken right after a pass of
+one vector (run R18). Every release before 1.0.2 carries that defect.
 
 | Variant | Release | Commit | Run | Die | Views |
 | --- | --- | --- | --- | --- | --- |
-| `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
+| `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` at dbdffd2 |
+| `base` | 1.0.2 | 3e6a935 (stages built at 8b3504a) | R18 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
 | `compact` | 1.1 | b0b6aa8 (stages built at cbc7153) | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` at b0b6aa8 |
-| `compact` | 1.2, not yet released | development build R16 of this commit's stage inputs; no release build yet | R16, R17 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` |
+| `compact` | 1.2, not yet released | development build R16 of 191efa9's stage inputs, before the fix; not built at this commit's RTL | R16, R17 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` (R16) |
 
 `make signoff` builds the base variant and `make signoff VARIANT=compact`
 the compact one. Release 1.1 is rebuilt by checking out b0b6aa8; from
@@ -45,34 +48,48 @@ sign-off runs unless the row says otherwise. The SRAMs have typical timing
 views only, so every figure that rests on them is an estimate and is
 marked so.
 
-| Target | Specification | base, 1.0.1 (R13) | compact, 1.1 (R15) | compact, 1.2 build (R16) | Source |
+| Target | Specification | base, 1.0.2 (R18) | compact, 1.1 (R15) | compact, 1.2 build (R16) | Source |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +55.9 ps WNS | +22.2 ps WNS | +52.2 ps WNS | sign-off |
-| hold at every corner | met; compact from 1.2 at least +8 ps at FF | +5.5 ps WNS (FF) | +3.5 ps WNS (FF) | +10.7 ps WNS (FF) | sign-off |
-| scan mode, 10 ns, `scan_en` timed | met | `scan_en` setup +4.57 ns, hold +36.4 ps | `scan_en` setup +4.85 ns, hold +23.8 ps | `scan_en` setup +4.84 ns, hold +20.6 ps | sign-off |
-| slew, capacitance | Liberty and sign-off limits | met, worst slew 281 of 320 ps | met, worst slew 285 of 320 ps | met, worst slew 276 of 320 ps | sign-off |
-| SRAM clock lead at FF | at least 40 ps | 52.4 ps, least of the eight banks | 42.1 ps, least of the eight banks | 57.4 ps, least of the eight banks | flow report |
-| port register clock arrivals | within 5% (44 ps) of their mean | 21.7 ps at SS | 28.8 ps (FF), 27.1 ps (SS) | 25.7 ps (FF), 25.2 ps (SS) | sign-off |
+| core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +34.3 ps WNS | +22.2 ps WNS | +52.2 ps WNS | sign-off |
+| hold at every corner | met; compact from 1.2 at least +8 ps at FF | +5.6 ps WNS (FF) | +3.5 ps WNS (FF) | +10.7 ps WNS (FF) | sign-off |
+| scan mode, 10 ns, `scan_en` timed | met | `scan_en` setup +4.72 ns, hold +62.5 ps (flow report) | `scan_en` setup +4.85 ns, hold +23.8 ps | `scan_en` setup +4.84 ns, hold +20.6 ps | sign-off |
+| slew, capacitance | Liberty and sign-off limits | met, worst slew 249 of 320 ps | met, worst slew 285 of 320 ps | met, worst slew 276 of 320 ps | sign-off |
+| SRAM clock lead at FF | at least 40 ps | missed: 36.6 ps at output bank O1 (45.6 at O0, 50.0 or more at the input banks) | 42.1 ps, least of the eight banks | 57.4 ps, least of the eight banks | flow report |
+| port register clock arrivals | within 5% (44 ps) of their mean | 37.4 ps at SS | 28.8 ps (FF), 27.1 ps (SS) | 25.7 ps (FF), 25.2 ps (SS) | sign-off |
 | WS pass of 256 vectors | at most 300 cycles | 289 cycles | 289 cycles | 289 cycles | bench `ws` |
 | bank read address to PE(0,0) | at most 4 cycles | 4 | 4 | 4 | bench `ws` |
 | bypass across four PEs | 1 cycle | 1 | 1 | 1 | bench `split` |
 | MACs a cycle | 8 a row, ROWS = 3: 24 peak | 17.09 sustained | 17.09 sustained | 17.09 sustained | bench `workload` |
 | die outline | at most 44,319 um2; compact at most 33,239 um2 | 44,319 um2 | 32,280 um2 | 32,280 um2 | sign-off `goals` |
-| cells, cell area | | 73,512, 11,054 um2 | 74,241, 11,112 um2 | 76,299 (1,443 of them spares and ties), 11,319 um2 | sign-off |
+| cells, cell area | | 73,449, 11,059 um2 | 74,241, 11,112 um2 | 76,299 (1,443 of them spares and ties), 11,319 um2 | sign-off |
 | cells over the free core | | 35.7% | 57.9% | 59.0% | `make utilization` |
-| hold buffers | | 2,443 | 2,677 | 3,167, and 45 in the ECO | flow report |
-| routed wire | | 441,340 um | 470,199 um | 470,069 um | sign-off |
+| hold buffers | | 2,286, and 4 in the ECO | 2,677 | 3,167, and 45 in the ECO | flow report |
+| routed wire | | 442,811 um | 470,199 um | 470,069 um | sign-off |
 | SLVT share | at most 35% | 29.09% | 28.79% | 29.53% | `make checks` |
 | spare cells, largest distance to a cell | at most 20 um for each kind | no spares | no spares | 17.5 to 19.4 um by kind | `make spare-cells` |
-| static IR drop | at most 3% per rail | 2.00% VSS, 1.35% VDD (estimate) | 1.80% VSS, 1.91% VDD (estimate) | 1.39% VSS, 1.67% VDD (estimate) | sign-off |
+| static IR drop | at most 3% per rail | 1.83% VSS, 1.48% VDD (estimate) | 1.80% VSS, 1.91% VDD (estimate) | 1.39% VSS, 1.67% VDD (estimate) | sign-off |
 | reserved M7 tracks | no shape of the block, open in the abstract | none on or near one; all 930 open in the abstract | none on or near one; all 795 open in the abstract | none on or near one; all 795 open in the abstract | `make checks` |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | pass | sign-off |
-| line and branch coverage | 90% | 99.75%, 99.68% | 99.75%, 99.68% | 99.75%, 99.68% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| power over the workload | estimate | 118.0 mW (estimate) | 119.0 mW (estimate) | 119.2 mW, of it 0.012 mW the spares' leakage (estimate) | sign-off |
-| timing models against flat timing | 2 ps, transitions 5 to 80 ps, loads 0 to 48 fF | within 0.80 ps (SS), 0.66 ps (FF) | within 0.77 ps (SS), 0.50 ps (FF) | within 0.85 ps (SS), 0.47 ps (FF) | `make view-check` |
+| line and branch coverage | 90% | 99.75%, 99.68% (back_to_back added) | 99.75%, 99.68% | 99.75%, 99.68% | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor cannot be caught, see `doc/verification.rst`) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| power over the workload | estimate | 118.3 mW (estimate) | 119.0 mW (estimate) | 119.2 mW, of it 0.012 mW the spares' leakage (estimate) | sign-off |
+| timing models against flat timing | 2 ps, transitions 5 to 80 ps, loads 0 to 48 fF | within 0.86 ps (SS), 0.32 ps (FF) | within 0.77 ps (SS), 0.50 ps (FF) | within 0.85 ps (SS), 0.47 ps (FF) | `make view-check` |
 
 ## Status
+
+Release 1.0.2 is the base variant with the fix of status byte 3 (commit
+8b3504a): the latency monitor now ends a pass's read count only at that
+pass's own first operand at PE(0,0), and the bench run `back_to_back`
+fails on the monitor before the fix and passes with it. `make signoff
+CORES=8` in a clean clone at 8b3504a built every stage from synthesis,
+and the sign-off runs were made in the same clone at 3e6a935, which
+changes no stage input and adds the bench run and the views (record
+`runs/r18_release.rst`). Its run with `--record` passed every check but `rebuilt` (the committed views were still 1.0.1's), and the release run at 3e6a935 had not ended when this was written. The output banks' clock lead misses its target (below), so 1.0.2 is not signed off. The compact variant has not been
+built with the fix: its committed views are R16's, and its sign-off at
+this commit would judge the old build against the new RTL. A trial of the
+compact flow at 8b3504a reached global route with no overflow, +9.9 ps of
+setup at SS and +14.4 ps of hold at FF (R18, trial), and its release
+build is the next long run.
 
 Release 1.2 of the compact variant is built but not released. It adds
 111 spare cell clusters (specification, "Spare cells"), repairs hold on
@@ -103,25 +120,31 @@ and changed no stage input, and `make signoff VARIANT=compact` in the same
 clone at b0b6aa8 reran no stage, wrote the views again, and passed its
 sign-off run with `--record`, its release run, the own checks and the
 floorplan check (record `runs/r15_release.rst`). A build of every stage
-from synthesis at b0b6aa8 itself was not run. Release 1.0.1, the base variant,
-stays as R13 built it: every stage input of the base variant has the
-content key that R13's build recorded at dbdffd2 (`make stage-keys`), and
-a sign-off run of R13's build at 81a1480 passed with the same figures
-under the base variant's new sign-off name, `lodgepole-base` (record
-`runs/r14_compact_floorplan.rst` and `runs/r15_release.rst`).
+from synthesis at b0b6aa8 itself was not run. Release 1.0.1, the base variant
+before the fix, is rebuilt by checking out dbdffd2 (run R13).
 `signoff/pending` holds no row. The `signoff` command is needed to judge
 the block, and only its SIGNOFF PASS counts as sign-off.
 
-RTL freeze is declared at commit ca3216d: the RTL has not changed since.
+RTL freeze was declared at commit ca3216d. The RTL has changed once
+since, in the latency monitor at 8b3504a.
 
 Known weak points:
 
-- The binding paths are the `drain_ready` port paths: +55.9 ps at SS in
-  the base variant and +22.2 ps in compact 1.1, where the budget's
+- The output banks' clock lead in the base variant's 1.0.2 build is 36.6
+  ps at FF (O1) against the specification's 40 ps: extraction takes about
+  25 ps of the lead that the tree step builds, and only the compact
+  variant's tree step pads for it (R18). It is listed in
+  `signoff/pending`. Hold at the SRAM inputs is met.
+- The compact variant has not been built with the read latency fix. Its
+  views and R16's figures are of the RTL before 8b3504a.
+- The binding paths are port paths. In the base variant's 1.0.2 build
+  `fill_valid` binds at +34.3 ps at SS, with the `clk` port registers
+  spread to 37.4 ps from their mean (R18). The `drain_ready` paths had
+  +55.9 ps in 1.0.1 and +22.2 ps in compact 1.1, where the budget's
   reference register is clocked later, the capturing register earlier and
   the drain port's gate drives the sequencer without a buffer (R14). In
   R16 the same path keeps +71.2 ps and `fill_valid` binds at +52.2 ps.
-- Hold inside the block is met with 5.5 ps (base) and 3.5 ps (compact 1.1)
+- Hold inside the block is met with 5.6 ps (base 1.0.2) and 3.5 ps (compact 1.1)
   at FF. Flat timing at the NPU level can read a block's internal hold 4
   to 6 ps worse. Compact 1.2 keeps 10.7 ps (R16).
 - The bank clock fix of compact 1.2 reaches the tree step only: global
@@ -141,7 +164,7 @@ Known weak points:
 - OpenROAD's global router closes the reserved M7 tracks over the abstract,
   since it widens a block's obstructions by the largest M7 spacing. The
   NPU's streams need route guides there.
-- 2,443 (base), 2,677 (compact 1.1) and 3,212 (compact 1.2) hold buffers
+- 2,290 (base 1.0.2), 2,677 (compact 1.1) and 3,212 (compact 1.2) hold buffers
   remain, many where a scan chain moves from one clock leaf to the next
   (R11).
 - A spare flop taken into use is not on a scan chain, and the spares'
