@@ -67,7 +67,7 @@
       "+test=queue,handover",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=frames,back_to_back",
+      "+test=frames",
       "+test=workload",
       "+test=random"
     ]

@@ -22,52 +22,40 @@ every run our model of the output banks' macro also checks that no output
 word is read twice after one write, or before its first write (see Output
 bank enables below).
 
-================  ============================================================================
-Run               What it checks
-================  ============================================================================
-``ws``            WS pass of 256 vectors with transpose, ``ws_pass_cycles`` and the read
-                  latency stamp, then a second descriptor with drain stalls
-``os``            OS chain with partial sums, and an OS pass with transpose
-``is``            IS pass with transpose
-``split``         split pass and split chain, word by word (DR5), the bypass latency stamp
-``chain``         WS chain whose last pass transposes (SR2), then the 3 x 3 convolution (SR3)
-``ports``         random fill gaps and drain stalls, fills to a bank that a pass reads (SR1),
-                  beats that write nothing
-``queue``         four queued, a fifth dropped as full, starts ahead, during a run and before
-                  the descriptor crossed (SR5)
-``handover``      queued drains of alternate banks with ``drain_ready`` low in 40 to 80% of
-                  cycles, so that the next bank is done while the one before still drains
-``core_reset``    ``rst_n`` in mid-traffic between edges, flags low at once (DR2), queue empty
-                  after (DR1), a frame cut by the reset dropped (SR6), access in the first cycle
-``ring_reset``    ``ring_rst_n`` in mid-frame while a chain runs (DR1, SR4, SR6), the cut frame
-                  not forwarded, a status frame one idle cycle later
-``frames``        hop values, broadcast, status, clear, bad length, unknown command
-``workload``      sustained workload loaded over the ring, MACs a cycle (DR4, DR6), and the
-                  activity for power
-``random``        fifteen random descriptors, including a sweep of every edge position over all
-                  six banks and descriptors with 1,089 and 129 passes
-``back_to_back``  five pairs of descriptors, each pair granted by two start pulses in
-                  consecutive cycles once both frames have crossed: a WS, IS or split pass
-                  of one vector followed at once by an OS pass, and two neighbouring pairs,
-                  with the read latency stamp read after each pair
-================  ============================================================================
+==============  ============================================================================
+Run             What it checks
+==============  ============================================================================
+``ws``          WS pass of 256 vectors with transpose, ``ws_pass_cycles`` and the read
+                latency stamp, then a second descriptor with drain stalls
+``os``          OS chain with partial sums, an OS pass with transpose, and an OS pass taken
+                right after a one-vector WS pass, with the read latency stamp (``stamps``)
+``is``          IS pass with transpose
+``split``       split pass and split chain, word by word (DR5), the bypass latency stamp
+``chain``       WS chain whose last pass transposes (SR2), then the 3 x 3 convolution (SR3)
+``ports``       random fill gaps and drain stalls, fills to a bank that a pass reads (SR1),
+                beats that write nothing
+``queue``       four queued, a fifth dropped as full, starts ahead, during a run and before
+                the descriptor crossed (SR5)
+``handover``    queued drains of alternate banks with ``drain_ready`` low in 40 to 80% of
+                cycles, so that the next bank is done while the one before still drains
+``core_reset``  ``rst_n`` in mid-traffic between edges, flags low at once (DR2), queue empty
+                after (DR1), a frame cut by the reset dropped (SR6), access in the first cycle
+``ring_reset``  ``ring_rst_n`` in mid-frame while a chain runs (DR1, SR4, SR6), the cut frame
+                not forwarded, a status frame one idle cycle later
+``frames``      hop values, broadcast, status, clear, bad length, unknown command
+``workload``    sustained workload loaded over the ring, MACs a cycle (DR4, DR6), and the
+                activity for power
+``random``      fifteen random descriptors, including a sweep of every edge position over all
+                six banks and descriptors with 1,089 and 129 passes
+==============  ============================================================================
 
 Sign-off allows twelve runs, so ``handover`` runs after ``queue`` in the
-same simulation (``+test=queue,handover``), and ``back_to_back`` after
-``frames`` (``+test=frames,back_to_back``), each from its own reset. The
-``handover`` run sends the queue case's five descriptors in sixteen batches
-of four or three, each queued before its grants. Every beat is compared with
-the model as in the other runs, and the run also checks that a bank is
-written again only after its drain has ended. It fails unless at least six
-hand-overs are seen in each direction (seed 1 gives 15 from O0 to O1 and 12
-from O1 to O0).
-
-The ``back_to_back`` case is the only one that starts more than once. Its
-``starts.hex`` places two start pulses after each pair of descriptor
-frames, and the bench gives them once both frames have had six ring cycles
-to cross, so the second descriptor is taken as soon as the first has issued
-its pass. Each pair's status frame is compared byte by byte with the model,
-whose read latency is 4 after every pass.
+same simulation (``+test=queue,handover``), each from its own reset. It
+sends the queue case's five descriptors in sixteen batches of four or three,
+each queued before its grants. Every beat is compared with the model as in
+the other runs, and the run also checks that a bank is written again only
+after its drain has ended. It fails unless at least six hand-overs are seen
+in each direction (seed 1 gives 15 from O0 to O1 and 12 from O1 to O0).
 
 Output bank enables
 -------------------

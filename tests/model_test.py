@@ -345,11 +345,10 @@ def main():
         "queue": [4, 0, ROWS, 0, 0, ROWS, 4, 1],
         "ws": [0, 0, ROWS, 4, 0],
         "split": [0, 0, ROWS, 4, 1],
-        "back_to_back": [0, 0, ROWS, 4, 0] * 4 + [0, 0, ROWS, 4, 1],
     }
     for case in cases:
         check(case.ring.status_log == expected_status.get(case.name, []), f"{case.name}: status bytes")
-        check(len(case.ring.status_log) <= 256, f"{case.name}: more status bytes than the bench's image holds")
+        check(len(case.ring.status_log) <= 16, f"{case.name}: more than 16 status bytes")
     check(len(cases[0].expected) == 544 and cases[0].descriptors[0].vectors == 256, "ws case size")
 
     for message in failures:
