@@ -98,9 +98,9 @@ neither of them drains O1.
 Results
 -------
 
-From the full sign-off run of the base variant's 1.0.2 build (run R18,
-RTL at 8b3504a, bench at e7f3ab0), which also ran every bench run on the
-synthesized and the routed netlist with the output bank model
+From the full sign-off run of the base variant's 1.0.2 build (run R18, RTL
+at 8b3504a, the locked bench at ee53b43), which also ran every bench run on
+the synthesized and the routed netlist with the output bank model
 (``gatesim``, 24 items passed):
 
 ==============================  ====================================

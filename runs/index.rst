@@ -32,5 +32,5 @@ R16     191efa9  GDS, sign-off    +52.2     0          +10.7      0         0   
 R17     b027e85  metal ECO, R16   +52.2     0          +11.1      n/a       n/a    30,726 core     ``r17_metal_eco_rehearsal.rst``
 R18g    8b3504a  global route     +13.9     0          +15.0      0         n/a    42,493 core     ``r18_release.rst``
 R18c    8b3504a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r18_release.rst``
-R18     3e6a935  GDS, sign-off    +34.3     0          +5.6       0         0      42,493 core     ``r18_release.rst``
+R18     ee53b43  GDS, sign-off    +34.3     0          +5.6       0         0      42,493 core     ``r18_release.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -12,16 +12,19 @@ PE(0,0) (``read_pending``), and only the newest pass's own ``corner_first``
 ends the count. The read path itself did not change. Every other figure of
 the bench is unchanged.
 
-The bench run ``back_to_back`` (commit d89a4a3, run after ``frames`` in
-one simulation) grants five pairs of descriptors with two start pulses in
-consecutive cycles and reads the status after each pair. On the monitor
-before 8b3504a it failed at the first target pair::
+The locked testbench's ``os`` run holds the test: its ``stamps`` case
+queues a one-vector WS pass and an OS pass of eight vectors and grants
+them with two start pulses in consecutive cycles. On the monitor before
+8b3504a it fails::
 
-    BENCH FAIL ring_out byte 5 of frame 8 (status byte 3): ring_out.hex has 04, seen 01 (test back_to_back, case back_to_back, 11641.707 ns, clk cycle 13095)
+    BENCH FAIL status byte 3 (read latency) is 1 cycles; the read path has exactly 4 stages (bound 4) (test os, case stamps, 2258.007 ns, clk cycle 2540)
 
-and with ``+keep_going`` all three target pairs (WS, IS and split of one
-vector, each followed by an OS pass) read 01 while the two neighbouring
-pairs read 04. At 8b3504a it passes.
+and at 8b3504a it passes. A bench run of our own (``back_to_back``, five
+pairs of passes taken back to back, among them IS and split passes of one
+vector followed by OS passes) was written first and failed in the same
+way on the old monitor, but it needed changes to the testbench and case
+generator, which are locked, so it was withdrawn with them at ee53b43
+and is not part of the bench.
 
 Build
 -----
@@ -29,9 +32,9 @@ Build
 ``make signoff CORES=8`` was run in a clean clone at commit 8b3504a, with
 ``build/`` linked to an empty folder. Every stage ran from synthesis with
 the flow of release 1.0.1; only the RTL differs. Before the sign-off runs
-the clone was pulled to e7f3ab0 (the bench run and documents), then to
-6ba09ad (this build's views) and 3e6a935 (the pending row below), none of
-which changes a stage input (``make stage-keys`` gave the done stamps'
+the clone was pulled to e7f3ab0 (documents), then to 6ba09ad (this
+build's views), 3e6a935 (the pending row below) and, for the release run,
+ee53b43 (the locked testbench), none of which changes a stage input (``make stage-keys`` gave the done stamps'
 keys). Detailed routing took 94 minutes on 8 threads (23,408 violations
 after the first pass, 0 after the last, 29 GB at peak), and the ECO's
 full reroute about as long.
@@ -94,7 +97,7 @@ The run with ``--record`` (``r18_signoff.txt``) passed every check but
 
     SIGNOFF FAIL lodgepole-base (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
 
-The run with the release bars, at 3e6a935, had not ended when this record was written.
+The run with the release bars, at ee53b43, had not ended when this record was written.
 
 The view check (worst 0.86 ps at SS, on an output slew, and 0.32 ps at
 FF) and the abstract routing check passed (``r18_view_check.txt``).

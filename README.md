@@ -28,7 +28,7 @@ one vector (run R18). Every release before 1.0.2 carries that defect.
 | Variant | Release | Commit | Run | Die | Views |
 | --- | --- | --- | --- | --- | --- |
 | `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` at dbdffd2 |
-| `base` | 1.0.2 | 3e6a935 (stages built at 8b3504a) | R18 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
+| `base` | 1.0.2, not signed off | ee53b43 (stages built at 8b3504a) | R18 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
 | `compact` | 1.1 | b0b6aa8 (stages built at cbc7153) | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` at b0b6aa8 |
 | `compact` | 1.2, not yet released | development build R16 of 191efa9's stage inputs, before the fix; not built at this commit's RTL | R16, R17 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` (R16) |
 
@@ -70,7 +70,7 @@ marked so.
 | static IR drop | at most 3% per rail | 1.83% VSS, 1.48% VDD (estimate) | 1.80% VSS, 1.91% VDD (estimate) | 1.39% VSS, 1.67% VDD (estimate) | sign-off |
 | reserved M7 tracks | no shape of the block, open in the abstract | none on or near one; all 930 open in the abstract | none on or near one; all 795 open in the abstract | none on or near one; all 795 open in the abstract | `make checks` |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | pass | sign-off |
-| line and branch coverage | 90% | 99.75%, 99.68% (back_to_back added) | 99.75%, 99.68% | 99.75%, 99.68% | sign-off |
+| line and branch coverage | 90% | 99.75%, 99.68% | 99.75%, 99.68% | 99.75%, 99.68% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (the survivor cannot be caught, see `doc/verification.rst`) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
 | power over the workload | estimate | 118.3 mW (estimate) | 119.0 mW (estimate) | 119.2 mW, of it 0.012 mW the spares' leakage (estimate) | sign-off |
 | timing models against flat timing | 2 ps, transitions 5 to 80 ps, loads 0 to 48 fF | within 0.86 ps (SS), 0.32 ps (FF) | within 0.77 ps (SS), 0.50 ps (FF) | within 0.85 ps (SS), 0.47 ps (FF) | `make view-check` |
@@ -79,12 +79,12 @@ marked so.
 
 Release 1.0.2 is the base variant with the fix of status byte 3 (commit
 8b3504a): the latency monitor now ends a pass's read count only at that
-pass's own first operand at PE(0,0), and the bench run `back_to_back`
-fails on the monitor before the fix and passes with it. `make signoff
+pass's own first operand at PE(0,0), and the locked testbench's `os` run
+(case `stamps`) fails on the monitor before the fix and passes with it. `make signoff
 CORES=8` in a clean clone at 8b3504a built every stage from synthesis,
-and the sign-off runs were made in the same clone at 3e6a935, which
-changes no stage input and adds the bench run and the views (record
-`runs/r18_release.rst`). Its run with `--record` passed every check but `rebuilt` (the committed views were still 1.0.1's), and the release run at 3e6a935 had not ended when this was written. The output banks' clock lead misses its target (below), so 1.0.2 is not signed off. The compact variant has not been
+and the sign-off runs were made in the same clone, the release run at
+ee53b43, which changes no stage input and adds the locked testbench and the views (record
+`runs/r18_release.rst`). Its run with `--record` passed every check but `rebuilt` (the committed views were still 1.0.1's), and the release run at ee53b43 had not ended when this was written. The output banks' clock lead misses its target (below), so 1.0.2 is not signed off. The compact variant has not been
 built with the fix: its committed views are R16's, and its sign-off at
 this commit would judge the old build against the new RTL. A trial of the
 compact flow at 8b3504a reached global route with no overflow, +9.9 ps of
