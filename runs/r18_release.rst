@@ -57,7 +57,7 @@ cells (flow count)                     73,506                      73,443
 cell area                              11,054 um2                  11,059 um2
 hold buffers (flow report)             2,443                       2,286
 routed wire                            441,340 um                  442,811 um
-SLVT share                             29.09%                      29.1% (flow report)
+SLVT share                             29.09%                      29.05%
 static IR drop, VSS / VDD              2.00% / 1.35% (estimate)    1.83% / 1.48% (estimate)
 power over the workload                118.0 mW (estimate)         118.3 mW (estimate)
 worst slew                             281 of 320 ps               249 of 320 ps
@@ -97,11 +97,32 @@ The run with ``--record`` (``r18_signoff.txt``) passed every check but
 
     SIGNOFF FAIL lodgepole-base (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
 
-The run with the release bars, at ee53b43, had not ended when this record was written.
+The run with the release bars, at ee53b43 with the locked testbench and
+this build's views committed, passed every check::
+
+    SIGNOFF PASS lodgepole-base: 30 passed; not applicable: lock, frozen, antenna, levels
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  faults       11 of 11 items passed, 811 s
+    PASS  record       22 of 22 items passed, 0 s
+
+``lock`` is not applicable in the clone, which has no locked copy beside
+it; at ee53b43 in the project, ``signoff run --only
+lock,design,bench,mutants,coverage`` passed its lock check (3 of 3) with
+the same bench, coverage and mutant results. The command's pass does not
+sign the build off, since the project's own clock lead figure misses its
+target and stands in ``signoff/pending``.
 
 The view check (worst 0.86 ps at SS, on an output slew, and 0.32 ps at
 FF) and the abstract routing check passed (``r18_view_check.txt``).
-The own checks and the floorplan check run after it.
+The own checks and the floorplan check passed::
+
+    FOUR-STATE PASS
+    SCAN PASS
+    reserved-tracks: PASS 0 of 32760 M7 shapes on a reserved track, 0 within spacing of one (database and GDS)
+    reserved-tracks: PASS 0 of 930 reserved tracks obstructed (abstract)
+    slvt-share: PASS 29.05% SLVT, limit 35%
+    Floorplan check: passed
 
 Pictures: ``r18_grt_congestion.png`` (global route congestion) and
 ``r18_routed.png`` (the routed block after the ECO).

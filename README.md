@@ -48,7 +48,7 @@ sign-off runs unless the row says otherwise. The SRAMs have typical timing
 views only, so every figure that rests on them is an estimate and is
 marked so.
 
-| Target | Specification | base, 1.0.2 (R18) | compact, 1.1 (R15) | compact, 1.2 build (R16) | Source |
+| Target | Specification | base, 1.0.2 build (R18) | compact, 1.1 (R15) | compact, 1.2 build (R16) | Source |
 | --- | --- | --- | --- | --- | --- |
 | core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +34.3 ps WNS | +22.2 ps WNS | +52.2 ps WNS | sign-off |
 | hold at every corner | met; compact from 1.2 at least +8 ps at FF | +5.6 ps WNS (FF) | +3.5 ps WNS (FF) | +10.7 ps WNS (FF) | sign-off |
@@ -65,7 +65,7 @@ marked so.
 | cells over the free core | | 35.7% | 57.9% | 59.0% | `make utilization` |
 | hold buffers | | 2,286, and 4 in the ECO | 2,677 | 3,167, and 45 in the ECO | flow report |
 | routed wire | | 442,811 um | 470,199 um | 470,069 um | sign-off |
-| SLVT share | at most 35% | 29.09% | 28.79% | 29.53% | `make checks` |
+| SLVT share | at most 35% | 29.05% | 28.79% | 29.53% | `make checks` |
 | spare cells, largest distance to a cell | at most 20 um for each kind | no spares | no spares | 17.5 to 19.4 um by kind | `make spare-cells` |
 | static IR drop | at most 3% per rail | 1.83% VSS, 1.48% VDD (estimate) | 1.80% VSS, 1.91% VDD (estimate) | 1.39% VSS, 1.67% VDD (estimate) | sign-off |
 | reserved M7 tracks | no shape of the block, open in the abstract | none on or near one; all 930 open in the abstract | none on or near one; all 795 open in the abstract | none on or near one; all 795 open in the abstract | `make checks` |
@@ -84,7 +84,7 @@ pass's own first operand at PE(0,0), and the locked testbench's `os` run
 CORES=8` in a clean clone at 8b3504a built every stage from synthesis,
 and the sign-off runs were made in the same clone, the release run at
 ee53b43, which changes no stage input and adds the locked testbench and the views (record
-`runs/r18_release.rst`). Its run with `--record` passed every check but `rebuilt` (the committed views were still 1.0.1's), and the release run at ee53b43 had not ended when this was written. The output banks' clock lead misses its target (below), so 1.0.2 is not signed off. The compact variant has not been
+`runs/r18_release.rst`). Its run with `--record` passed every check but `rebuilt` (the committed views were still 1.0.1's), and its run with the release bars at ee53b43 gave `SIGNOFF PASS lodgepole-base: 30 passed` (`lock` is not applicable in a clone and passed in the project), as did the own checks and the floorplan check. The output banks' clock lead misses the specification's 40 ps at FF (36.6 ps at O1, listed in `signoff/pending`), so 1.0.2 is not signed off, and 1.0.1 stays the released base variant. The compact variant has not been
 built with the fix: its committed views are R16's, and its sign-off at
 this commit would judge the old build against the new RTL. A trial of the
 compact flow at 8b3504a reached global route with no overflow, +9.9 ps of
