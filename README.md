@@ -80,16 +80,23 @@ marked so.
 Release 1.0.2 is the base variant with the fix of status byte 3 (commit
 8b3504a): the latency monitor now ends a pass's read count only at that
 pass's own first operand at PE(0,0), and the locked testbench's `os` run
-(case `stamps`) fails on the monitor before the fix and passes with it. `make signoff
-CORES=8` in a clean clone at 8b3504a built every stage from synthesis,
-and the sign-off runs were made in the same clone, the release run at
-ee53b43, which changes no stage input and adds the locked testbench and the views (record
-`runs/r18_release.rst`). Its run with `--record` passed every check but `rebuilt` (the committed views were still 1.0.1's), and its run with the release bars at ee53b43 gave `SIGNOFF PASS lodgepole-base: 30 passed` (`lock` is not applicable in a clone and passed in the project), as did the own checks and the floorplan check. The output banks' clock lead misses the specification's 40 ps at FF (36.6 ps at O1, listed in `signoff/pending`), so 1.0.2 is not signed off, and 1.0.1 stays the released base variant. The compact variant has not been
-built with the fix: its committed views are R16's, and its sign-off at
-this commit would judge the old build against the new RTL. A trial of the
-compact flow at 8b3504a reached global route with no overflow, +9.9 ps of
-setup at SS and +14.4 ps of hold at FF (R18, trial), and its release
-build is the next long run.
+(case `stamps`) fails on the monitor before the fix and passes with it.
+`make signoff CORES=8` in a clean clone at 8b3504a built every stage from
+synthesis, and the sign-off runs were made in the same clone, the release
+run at ee53b43, which changes no stage input and adds the locked testbench
+and the views (record `runs/r18_release.rst`). Its run with `--record`
+passed every check but `rebuilt` (the committed views were still 1.0.1's),
+and its run with the release bars at ee53b43 gave `SIGNOFF PASS
+lodgepole-base: 30 passed` (`lock` is not applicable in a clone and passed
+in the project), as did the own checks and the floorplan check. The output
+banks' clock lead misses the specification's 40 ps at FF (36.6 ps at O1,
+listed in `signoff/pending`), so 1.0.2 is not signed off, and 1.0.1 stays
+the released base variant. The compact variant has not been built with the
+fix: its committed views are R16's, and its sign-off at this commit would
+judge the old build against the new RTL. A trial of the compact flow at
+8b3504a reached global route with no overflow, +9.9 ps of setup at SS and
++14.4 ps of hold at FF (R18, trial), and its release build is the next
+long run.
 
 Release 1.2 of the compact variant is built but not released. It adds
 111 spare cell clusters (specification, "Spare cells"), repairs hold on
