@@ -44,12 +44,6 @@ export COMPACT_SPARE_PITCH     = 14
 export COMPACT_SPARE_PIN_DEPTH = 10
 export COMPACT_SPARE_VT        = SL
 
-# Clock tree
-#
-# The bank clock branches are padded against the clock wires as they
-# extract, not as the placement estimate has them (compact/cts_post.tcl)
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/compact/cts_post.tcl
-
 # ECO
 export ECO_RESULTS_DIR = $(WORK_HOME)/results/asap7/lodgepole/compact_eco
 

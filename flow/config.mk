@@ -90,6 +90,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 # that their input hold needs, and 10 ps for the routed tree
 export BANK_CLOCK_ADVANCE = 50
 
+# Clock wire capacitance after the tree is built, as a share of M5's: what
+# the tree's wires extract at (cts_post.tcl)
+export CLOCK_WIRE_C_SCALE = 0.6
+
 # Hold is repaired to 10 ps (the SDC's unit) here and at global routing. It
 # covers extracted against estimated wires, and the 4 to 6 ps that flat
 # timing at the NPU level loses inside a block.

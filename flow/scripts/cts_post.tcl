@@ -2,6 +2,18 @@
 
 source [file join [file dirname [info script]] stage_report.tcl]
 
+# Clock wires as they extract
+#
+# The placement estimate gives clock wires M5's capacitance (cts_pre.tcl),
+# but the tree's wires on M4 to M6 extract at 0.55 to 0.65 of it. The
+# register tree is mostly wire and the bank branches mostly stacked buffers,
+# so with the full capacitance extraction speeds the register tree against
+# the branches and takes about 25 ps from the banks' lead. The branches are
+# built and padded, and the tree's timing repaired, against
+# CLOCK_WIRE_C_SCALE of the capacitance instead.
+set_wire_rc -clock -resistance 1.93005E-02 \
+  -capacitance [expr {$::env(CLOCK_WIRE_C_SCALE) * 1.71593E-01}]
+
 # Constraints again, now with propagated clocks and port budgets from the
 # registers' mean arrival
 set ::clock_tree_built 1
