@@ -232,8 +232,10 @@ utilization:
 # Checks that sign-off does not make: a four-state run of the RTL, scan
 # shift through the stitched netlist, the reserved M7 tracks in the routed
 # database, the GDS and the abstract (written by make views), each also a
-# target of its own, the SLVT share, and the compact variant's spare
-# cells. FOUR_STATE_ARGS=+no_reset shows the four-state check fail.
+# target of its own, the SLVT share, the bank clock lead, and the compact
+# variant's spare cells. FOUR_STATE_ARGS=+no_reset shows the four-state
+# check fail, and BANK_CLOCK_REPORT=tests/cases/bank_clock_lead/r18_eco.rpt
+# the bank clock lead check.
 CHECKS     ?= $(BUILD)/checks
 PYTHON_EXE ?= python3
 ABSTRACT   ?= $(WORK)/views/lodgepole.lef
@@ -274,7 +276,17 @@ SPARE_REACH ?= 20
 spare-cells:
 	openroad -python -no_splash scripts/spare_cells.py $(RESULTS)/6_final.odb $(SPARE_REACH)
 
-CHECK_LIST := four-state scan-shift reserved-tracks slvt-share
+# Bank clock lead (specification, "Budgets"): each bank's clock at least
+# BANK_CLOCK_LEAD ps ahead of its launching registers at FF, as the final
+# report of the extracted block gives it
+BANK_CLOCK_LEAD   ?= 40
+BANK_CLOCK_REPORT ?= $(subst /results/,/reports/,$(RESULTS))/6_final_check.rpt
+
+.PHONY: bank-clock-lead
+bank-clock-lead:
+	python3 scripts/bank_clock_lead.py $(BANK_CLOCK_REPORT) $(BANK_CLOCK_LEAD)
+
+CHECK_LIST := four-state scan-shift reserved-tracks slvt-share bank-clock-lead
 ifneq ($(VARIANT),base)
 CHECK_LIST += spare-cells
 endif
