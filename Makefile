@@ -7,14 +7,10 @@ TOML      ?= signoff/lodgepole.toml
 # ORFS_ARGS gives the flow settings of a trial on make's command line; they
 # count in the stage keys.
 
-# Variants of the layout: base (release 1.0.1) and compact. Each has its own
-# flow configuration and build folder, and its ECO writes FLOW_VARIANT
+# Variants of the layout: base and compact. Each has its own flow
+# configuration and build folder, and its ECO writes FLOW_VARIANT
 # VARIANT_eco (eco for the base).
 VARIANT ?= base
-
-# A metal-only ECO is judged as sign-off variant NAME-metal, whose faults
-# call the flow's targets with that name: they act on variant NAME
-override VARIANT := $(patsubst %-metal,%,$(VARIANT))
 
 ifeq ($(VARIANT),base)
 BUILD       ?= build/flow
@@ -133,47 +129,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done $(if $(wildcard $(ECO
 
 .PHONY: eco
 eco: $(STAMPS)/eco.done
-
-# Metal-only ECO on the released ECO database, as FLOW_VARIANT
-# VARIANT_metal. The patch PATCH (eco/NAME.tcl) changes connections only.
-# The changed nets are routed on MIN_ROUTING_LAYER to METAL_ECO_TOP_LAYER
-# around every other wire, and the flow's last steps make the report,
-# netlist, SPEF and GDS.
-#
-# The stage starts from the ECO's results as they stand and never builds
-# them again, because a metal-only change must sit on exactly the released
-# layout. Its copy, start.odb, is the reference of the verification and of
-# sign-off's [frozen] table.
-PATCH               ?=
-METAL_ECO_TOP_LAYER ?= M4
-METAL_ECO_VARIANT   := $(VARIANT)_metal
-METAL_ECO_RESULTS   := $(WORK)/results/asap7/lodgepole/$(METAL_ECO_VARIANT)
-
-METAL_ECO_ORFS = $(ORFS_ANY) FLOW_VARIANT=$(METAL_ECO_VARIANT) METAL_ECO_PATCH=$(abspath $(PATCH)) \
-	METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) METAL_ECO_RESULT=$(METAL_ECO_RESULTS)/6_1_fill.odb
-metal_eco_step = $(METAL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco/$(1).tcl RUN_LOG_NAME_STEM=$(2)
-
-.PHONY: metal-eco
-metal-eco: $(ECO_RESULTS)/6_final.odb
-	@test -f "$(PATCH)" || { echo "metal-eco: PATCH=eco/NAME.tcl names no file"; exit 1; }
-	rm -rf $(foreach kind,results objects logs reports,$(WORK)/$(kind)/asap7/lodgepole/$(METAL_ECO_VARIANT))
-	mkdir -p $(METAL_ECO_RESULTS)
-	cp -r $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT) $(WORK)/objects/asap7/lodgepole/$(METAL_ECO_VARIANT)
-	cp $(ECO_RESULTS)/6_final.odb $(METAL_ECO_RESULTS)/start.odb
-	$(call metal_eco_step,patch,7_1_patch)
-	$(call metal_eco_step,route,7_2_route)
-	$(call metal_eco_step,splice,7_3_splice)
-	$(call metal_eco_step,verify,7_4_verify)
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/
-	$(METAL_ECO_ORFS) do-6_report do-gds
-
-# Sign-off of a metal-only ECO, under the variant's own metal name
-# (METAL_SIGNOFF_ARGS=--record records its figures)
-METAL_SIGNOFF_ARGS ?=
-
-.PHONY: metal-signoff
-metal-signoff:
-	signoff run $(TOML) -D variant=$(VARIANT)-metal -j $(CORES) $(METAL_SIGNOFF_ARGS) --out $(BUILD)/signoff_metal
 
 # The content key of every stage, from its inputs alone: a stage runs again
 # exactly when its key changes
