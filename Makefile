@@ -119,7 +119,7 @@ $(STAMPS)/eco.key: $(STAMPS)/final.key FORCE
 	@if cmp -s $@ $(STAMPS)/eco.done; then touch -r $(STAMPS)/eco.done $@; fi
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/final.done $(if $(wildcard $(ECO_RESULTS)/6_final.gds),,FORCE)
-	rm -rf $(ECO_RESULTS) $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT)
+	rm -rf $(ECO_RESULTS) $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT) $(WORK)/reports/asap7/lodgepole/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp -r $(WORK)/objects/asap7/lodgepole/$(VARIANT) $(WORK)/objects/asap7/lodgepole/$(ECO_VARIANT)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco
