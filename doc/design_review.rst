@@ -100,6 +100,10 @@ Release 1.2 plan
 The plan for the compact variant's spare cells, its metal-only ECO stage
 and its hold margin was read against the flow scripts, the run records and
 sign-off's help on logic, timing and closing before any of it was built.
+The metal-only ECO stage and its rehearsal are now kept in ``eco/metal``,
+outside the build; they run at b027e85. The tree step's clock wire factor,
+once the compact variant's own (S5), is shared by both variants since
+3885e6a (``CLOCK_WIRE_C_SCALE``).
 
 =====  ====================================================================  ========  ====================================================================  ==============================
 ID     Failing case                                                          Severity  Fix                                                                   Covered by
