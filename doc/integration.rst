@@ -71,9 +71,9 @@ each of the three input bank channels             3
 corner and its unused cells, as ``make views`` writes it from the routed
 database. Every standard cell of the block lies within 20 um (Manhattan)
 of an unused spare of each kind. No cluster lies within 10 um of the fill
-or drain pins. An NPU-level ECO that reaches into the block should use
-the block's own stage (``make metal-eco``), which changes only M1 to M4
-and the vias between them and keeps every other net's wires.
+or drain pins. The block's build has no metal-only ECO stage: a fix that
+takes spares is a change of the block's own layout and needs the block's
+sign-off again.
 
 Views
 -----

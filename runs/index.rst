@@ -33,4 +33,7 @@ R17     b027e85  metal ECO, R16   +52.2     0          +11.1      n/a       n/a 
 R18g    8b3504a  global route     +13.9     0          +15.0      0         n/a    42,493 core     ``r18_release.rst``
 R18c    8b3504a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r18_release.rst``
 R18     ee53b43  GDS, sign-off    +34.3     0          +5.6       0         0      42,493 core     ``r18_release.rst``
+R19g    3885e6a  global route     +12.5     0          +14.8      0         n/a    42,493 core     ``r19_release.rst``
+R19     3885e6a  GDS, ECO         +39.0     0          +5.5       0         n/a    42,493 core     ``r19_release.rst``
+R20g    3885e6a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r20_compact_build.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

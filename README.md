@@ -28,14 +28,13 @@ one vector (run R18). Every release before 1.0.2 carries that defect.
 | Variant | Release | Commit | Run | Die | Views |
 | --- | --- | --- | --- | --- | --- |
 | `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` at dbdffd2 |
-| `base` | 1.0.2, not signed off | ee53b43 (stages built at 8b3504a) | R18 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
+| `base` | 1.0.2, built, sign-off runs not finished | stages from the clock tree on built at 3885e6a | R19 (R18: first build) | 178.416 x 248.400 um, 44,319 um2 | `views/` (R18's) |
 | `compact` | 1.1 | b0b6aa8 (stages built at cbc7153) | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` at b0b6aa8 |
 | `compact` | 1.2, not yet released | development build R16 of 191efa9's stage inputs, before the fix; not built at this commit's RTL | R16, R17 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` (R16) |
 
 `make signoff` builds the base variant and `make signoff VARIANT=compact`
 the compact one. Release 1.1 is rebuilt by checking out b0b6aa8; from
-release 1.2 on, the compact variant carries spare cells and the metal-only
-ECO stage described below. The compact outline follows from what the
+release 1.2 on, the compact variant carries spare cells. The compact outline follows from what the
 block holds: the banks with their keep-outs and the routed cells at 58% of the free
 core, at the specification's aspect of 1.4 (specification, "Compact
 variant"). Its die is 72.8% of the base's, under its own goal of 33,239
@@ -48,7 +47,7 @@ sign-off runs unless the row says otherwise. The SRAMs have typical timing
 views only, so every figure that rests on them is an estimate and is
 marked so.
 
-| Target | Specification | base, 1.0.2 build (R18) | compact, 1.1 (R15) | compact, 1.2 build (R16) | Source |
+| Target | Specification | base, 1.0.2's first build (R18) | compact, 1.1 (R15) | compact, 1.2 build (R16) | Source |
 | --- | --- | --- | --- | --- | --- |
 | core clock, setup at SS | 889 ps, 27 ps uncertainty, 5% OCV | +34.3 ps WNS | +22.2 ps WNS | +52.2 ps WNS | sign-off |
 | hold at every corner | met; compact from 1.2 at least +8 ps at FF | +5.6 ps WNS (FF) | +3.5 ps WNS (FF) | +10.7 ps WNS (FF) | sign-off |
@@ -78,25 +77,18 @@ marked so.
 ## Status
 
 Release 1.0.2 is the base variant with the fix of status byte 3 (commit
-8b3504a): the latency monitor now ends a pass's read count only at that
-pass's own first operand at PE(0,0), and the locked testbench's `os` run
-(case `stamps`) fails on the monitor before the fix and passes with it.
-`make signoff CORES=8` in a clean clone at 8b3504a built every stage from
-synthesis, and the sign-off runs were made in the same clone, the release
-run at ee53b43, which changes no stage input and adds the locked testbench
-and the views (record `runs/r18_release.rst`). Its run with `--record`
-passed every check but `rebuilt` (the committed views were still 1.0.1's),
-and its run with the release bars at ee53b43 gave `SIGNOFF PASS
-lodgepole-base: 30 passed` (`lock` is not applicable in a clone and passed
-in the project), as did the own checks and the floorplan check. The output
-banks' clock lead misses the specification's 40 ps at FF (36.6 ps at O1,
-listed in `signoff/pending`), so 1.0.2 is not signed off, and 1.0.1 stays
-the released base variant. The compact variant has not been built with the
-fix: its committed views are R16's, and its sign-off at this commit would
-judge the old build against the new RTL. A trial of the compact flow at
-8b3504a reached global route with no overflow, +9.9 ps of setup at SS and
-+14.4 ps of hold at FF (R18, trial), and its release build is the next
-long run.
+8b3504a). Its first build (R18) missed the output banks' clock lead at FF
+(36.6 ps at O1 against 40 ps). The tree step now builds and pads the bank
+clock branches against clock wires at 0.6 of M5's capacitance in both
+variants (3885e6a), and `make bank-clock-lead` checks each bank's lead on
+the extracted block. Run R19 rebuilt the base variant from the clock tree
+stage in R18's clean clone: its ECO's extracted block leads by 51.3 ps or
+more at every bank, with setup +39.0 ps at SS and hold +5.5 ps at FF (flow
+report), and `signoff/pending` holds no row. Its views and sign-off runs
+had not finished when this was written; the figures in the table above
+are R18's (record `runs/r19_release.rst`). The compact variant's release
+build with the fix (R20) reached global route with no overflow and is in
+detailed routing (record `runs/r20_compact_build.rst`).
 
 Release 1.2 of the compact variant is built but not released. It adds
 111 spare cell clusters (specification, "Spare cells"), repairs hold on
@@ -112,7 +104,7 @@ run with the release bars gave `SIGNOFF PASS lodgepole-compact: 31
 passed` (record `runs/r16_spare_cells.rst`), and the own checks, the spare
 cell check and the floorplan check passed. The release build, every stage
 from synthesis in a clean clone at one commit, has not been run. The metal-only ECO stage was
-rehearsed on R16's database (run R17, `eco/rehearsal.tcl`), and its
+rehearsed on R16's database (run R17, `eco/metal/rehearsal.tcl`, at b027e85), and its
 sign-off run under `lodgepole-compact-metal` passed `[frozen]` (no cell
 moved, V4 to M9 unchanged) but failed `routing` on six corner-spacing
 errors between the rerouted and the held nets, so the stage is not yet
@@ -137,11 +129,6 @@ since, in the latency monitor at 8b3504a.
 
 Known weak points:
 
-- The output banks' clock lead in the base variant's 1.0.2 build is 36.6
-  ps at FF (O1) against the specification's 40 ps: extraction takes about
-  25 ps of the lead that the tree step builds, and only the compact
-  variant's tree step pads for it (R18). It is listed in
-  `signoff/pending`. Hold at the SRAM inputs is met.
 - The compact variant has not been built with the read latency fix. Its
   views and R16's figures are of the RTL before 8b3504a.
 - The binding paths are port paths. In the base variant's 1.0.2 build
@@ -204,10 +191,9 @@ sign-off and is needed for `make bench`, `make early`, `make ci` and
 | `make final` | every stage to the routed database and its GDS |
 | `make eco` | the ECO stage on the routed database (FLOW_VARIANT `eco`) |
 | `make signoff` | every stage to GDS, the ECO, `make views`, a sign-off run that records the figures and one with the release bars on the ECO's results, `make checks`, the floorplan check, and the sha256 of the layout files and views |
-| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks in the database, the GDS and the abstract (`reserved-tracks-database`, `-gds`, `-abstract`), SLVT share, and for the compact variant `spare-cells` |
+| `make checks` | four-state run, scan shift through every chain, reserved M7 tracks in the database, the GDS and the abstract (`reserved-tracks-database`, `-gds`, `-abstract`), SLVT share, bank clock lead, and for the compact variant `spare-cells` |
+| `make bank-clock-lead` | each bank's clock lead over its launching registers at FF, from the final report of the extracted block, failing below 40 ps |
 | `make spare-cells VARIANT=compact` | each spare kind's count, unused count and largest distance from a standard cell to an unused spare, failing beyond 20 um |
-| `make metal-eco VARIANT=compact PATCH=eco/NAME.tcl` | metal-only ECO of the released database: the patch's connection changes, routed on M2 to M4 with every other net held, verified against the start, then the final report and GDS (FLOW_VARIANT `compact_metal`) |
-| `make metal-signoff VARIANT=compact` | sign-off of the metal ECO as variant `compact-metal`, with `[frozen]` against the start database (`METAL_SIGNOFF_ARGS=--record` records its figures) |
 | `make views` | hand-off views in `build/flow/views` (late and early Liberty at the slow and fast corners from flat timing, abstract LEF, GDS, netlist, SPEF and SDC), then `make view-check` and `make abstract-routing` |
 | `make view-check` | `view-pins`: the abstract's pins and size against the database; `view-timing`: each corner's two models around one instance against the netlist and SPEF timed flat, at 0, 10 and 48 fF and 5, 30 and 80 ps |
 | `make abstract-routing` | eight NPU streams routed across the abstract with guides, every M7 wire over it on a reserved track |
@@ -220,8 +206,13 @@ built in `build/flow`) or `VARIANT=compact` (built in `build/compact`,
 with `flow/compact.mk` over the base configuration). The two variants
 share no build file. Sign-off runs take the variant as
 `signoff run signoff/lodgepole.toml -D variant=compact`, and name the
-variants `lodgepole-base` and `lodgepole-compact`. A metal-only ECO of the
-compact variant is judged as `lodgepole-compact-metal`.
+variants `lodgepole-base` and `lodgepole-compact`.
+
+`eco/metal/` holds a metal-only ECO stage for the compact variant and its
+rehearsal patch on run R16's database. They are outside the build and CI
+and run at commit b027e85, where `make metal-eco VARIANT=compact
+PATCH=eco/rehearsal.tcl` and `make metal-signoff VARIANT=compact` call
+them (run R17).
 
 `build/` holds every result. Stages rerun when the content of their inputs
 changes. `views/` holds the committed copies of the base variant's text
