@@ -2,18 +2,15 @@ Lodgepole-SA integration notes
 ==============================
 
 Lodgepole-SA is delivered as a flat hard macro in two variants: the base
-variant of 178.416 x 248.400 um (44,319 um2, release 1.0.2) and the
-compact variant of 152.496 x 211.680 um (32,280 um2, release 1.1, and
-1.2 with spare cells, built but not yet released). Release 1.0.2 was
-built in run R18, whose ``make signoff`` wrote the hand-off views below
-into ``build/flow/views`` and read them back, and whose release run held
-the committed copies in ``views/`` to them. Release 1.0.1's views (run
-R13) are at commit dbdffd2. Release 1.1 was built the same way
-in run R15 (``make signoff VARIANT=compact``). ``views/compact/`` now holds
-the views of release 1.2's development build, run R16, and release 1.1's
-are at commit b0b6aa8. Every figure in these
-notes comes from R18 unless it names the compact variant or another run.
-The compact views predate the RTL fix of release 1.0.2.
+variant of 178.416 x 248.400 um (44,319 um2, release 1.0.2, run R19) and
+the compact variant of 152.496 x 211.680 um (32,280 um2). Release 1.0.2's
+``make signoff`` wrote the hand-off views below into its build and read
+them back, and its release run held the committed copies in ``views/`` to
+them. The compact variant's released views are release 1.1's (run R15,
+at commit b0b6aa8); ``views/compact/`` holds those of a development build
+of release 1.2 (run R16), and both have the RTL before the read latency
+fix of 1.0.2. Every figure in these notes comes from R19 unless it names
+the compact variant.
 
 Variants
 --------
@@ -22,7 +19,7 @@ The block comes in two variants of the same design, RTL, constraints and
 bench. Each has its own views, and the NPU instantiates one of them:
 
 ==========================  ==================================  ==================================
-                            ``base`` (release 1.0.2, R18)       ``compact`` (1.2, build R16)
+                            ``base`` (release 1.0.2, R19)       ``compact`` (1.2, build R16)
 ==========================  ==================================  ==================================
 die                         178.416 x 248.400 um, 44,319 um2    152.496 x 211.680 um, 32,280 um2
 committed views             ``views/``                          ``views/compact/``
@@ -43,8 +40,8 @@ either variant; only their count over the block changes with its width.
 Sixteen compact instances take about 193,000 um2 less of the NPU than
 sixteen base instances.
 
-The rest of these notes describes the base variant and its run R18
-unless a paragraph names the compact variant.
+The rest of these notes describes the base variant unless a paragraph
+names the compact variant.
 
 Spare cells
 -----------
@@ -94,10 +91,10 @@ File                           Contents
 
 The first six are committed in ``views/`` for the base variant and in
 ``views/compact/`` for the compact one, and sign-off's ``rebuilt`` check
-holds them to the ones that each variant's release build writes (R18,
-and R16's build for the compact variant). Both variants' files have the same names, cell name and library
-names, so an NPU reads one variant's set. The GDS,
-netlist and SPEF stay in the build, and the run record gives their sha256.
+holds them to the ones that each variant's release build writes. Both
+variants' files have the same names, cell name and library names, so an
+NPU reads one variant's set. The GDS, netlist and SPEF stay in the build,
+and the run records give their sha256.
 
 Timing models
 -------------
@@ -112,7 +109,7 @@ NPU level both are read for the corner::
 
 A model read without ``-max`` or ``-min`` serves both analyses, so reading
 only the late model leaves hold behind the block's outputs optimistic, by
-up to 111.4 ps at SS and 58.0 ps at FF (both on ``done``). OpenSTA keeps only the first of two arcs between the
+up to 114.2 ps at SS and 59.3 ps at FF (both on ``done``). OpenSTA keeps only the first of two arcs between the
 same pins, so one file cannot carry both arrivals.
 
 ``write_timing_model`` writes the libraries and pins, with one clock to
@@ -126,7 +123,7 @@ their own, and the delay that the load adds across the port wire inside
 the block is in the tables. The models hold for clock and data transitions
 of 5 to 80 ps and loads of 0 to 48 fF. Each output's ``max_capacitance`` is
 48 fF, or the load at which its slew at SS reaches the kit's 320 ps if
-that is less (22.2 fF on ``drain_data[57]`` at SS, the least). The
+that is less (22.4 fF on ``drain_last`` at SS, the least). The
 clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` give the
 earliest and latest clock edge at a register, tabled by clock transition.
 The arcs of ``rst_n``, ``ring_rst_n`` and the scan ports are
@@ -150,24 +147,17 @@ derate or uncertainty, outputs loaded with 0, 10 and 48 fF, and clock and
 data transitions of 5, 30 and 80 ps, so that 10 fF and 30 ps fall between
 the tables' points. Every input's setup and hold and every output's late
 and early arrival and slew, for a rise and a fall, must agree within 2 ps.
-The largest differences in R18 (model minus flat, ps) are below.
+The largest differences in R19 (model minus flat, ps) are below.
 
 =============================  ===========================  ===========================
 Figure                         SS                           FF
 =============================  ===========================  ===========================
-setup, 152 inputs              -0.40 (``ring_in_data[7]``)  -0.32 (``fill_addr[4]``)
-hold                           +0.39 (``ring_in_data[0]``)  +0.31 (``fill_addr[4]``)
-late clock to output           -0.34 (``drain_data[68]``)   -0.14 (``ring_out_data[5]``)
-early clock to output          -0.34 (``drain_data[68]``)   -0.15 (``drain_data[36]``)
-output slew                    +0.86 (``drain_data[72]``)   -0.32 (``drain_data[91]``)
+setup, 152 inputs              -0.40 (``ring_in_data[7]``)  -0.38 (``fill_addr[4]``)
+hold                           +0.39 (``ring_in_data[1]``)  +0.37 (``fill_addr[4]``)
+late clock to output           -0.35 (``drain_data[62]``)   -0.15 (``ring_out_data[5]``)
+early clock to output          +0.33 (``drain_data[45]``)   -0.15 (``drain_data[36]``)
+output slew                    +0.71 (``drain_data[92]``)   -0.32 (``drain_data[114]``)
 =============================  ===========================  ===========================
-
-Release 1.0's models, read the same way in R13, fail by up to 88.2 ps on early
-clock to output (``ring_out_frame`` at SS), 81.0 ps on late clock to output
-at 48 fF (``drain_data[5]`` at FF), 325.7 ps on output slew at 48 fF and
-25.1 ps on hold with 80 ps data transitions. Their early arcs were the late
-ones, their output tables the driver's own, and their input checks single
-values taken with instant edges.
 
 Pins and layers
 ---------------
@@ -176,8 +166,10 @@ The fill port's 142 pins are on the south edge, in the channel between the
 middle pair of input banks, the drain port's 131 on the north edge, and the clocks, resets, ring, start, done and scan pins (43) on
 the west edge. Signals are routed on M2 to M7. The supply pins are 48 VDD
 and 48 VSS straps on M9, and the top level must connect to all of them,
-since the IR drop (1.83% on VSS and 1.48% on VDD, an estimate because the
-SRAMs' power comes from their typical views) was computed with every strap fed. The compact variant
+since the IR drop (2.33% on VSS and 1.41% on VDD, an estimate because the
+SRAMs' power comes from their typical views) was computed with every
+strap fed. The worst point on VSS is at the clock branch buffers of
+output bank O0 by the north edge. The compact variant
 has 43 VDD and 43 VSS straps, and its drop is 1.67% (VDD) and 1.39% (VSS)
 with every strap fed (R16, estimate).
 
@@ -214,8 +206,8 @@ purpose (DR8).
 ============  =============================  =============================
 Clock         SS, earliest / latest sink     FF, earliest / latest sink
 ============  =============================  =============================
-``clk``       244 / 395 (255 / 406 at 80)    158 / 245 (164 / 251 at 80)
-``ring_clk``  210 / 235 (224 / 249 at 80)    129 / 144 (136 / 153 at 80)
+``clk``       236 / 398 (246 / 408 at 80)    151 / 245 (157 / 251 at 80)
+``ring_clk``  211 / 235 (224 / 248 at 80)    130 / 144 (136 / 153 at 80)
 ============  =============================  =============================
 
 The compact variant's models (``views/compact``, from R16's build) carry
@@ -231,9 +223,10 @@ Clock         SS, earliest / latest sink     FF, earliest / latest sink
 Release 1.1's compact models (b0b6aa8) had 219 / 387 and 141 / 243 ps for
 ``clk`` at 5 ps.
 
-The registers behind the ports are within 37.4 ps of their mean arrival
-at SS (357 ps for ``clk``, 274 ps for ``ring_clk``); in the compact
-variant within 25.2 ps at SS (means 372 ps and 274 ps), by sign-off (R16). The port budgets below
+The registers behind the ports are within 26.0 ps of their mean arrival
+at SS (356 ps for ``clk``, 274 ps for ``ring_clk``); in the compact
+variant within 25.2 ps at SS (means 372 ps and 274 ps), by sign-off (R16).
+The port budgets below
 are the time each signal may take outside the block, counted from that
 mean, with no minimum delay. ``scan_en`` is held low in the functional mode.
 

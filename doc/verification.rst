@@ -98,10 +98,9 @@ neither of them drains O1.
 Results
 -------
 
-From the full sign-off run of the base variant's 1.0.2 build (run R18, RTL
-at 8b3504a, the locked bench at ee53b43), which also ran every bench run on
-the synthesized and the routed netlist with the output bank model
-(``gatesim``, 24 items passed):
+From the full sign-off run of release 1.0.2 (run R19, RTL at 8b3504a),
+which also ran every bench run on the synthesized and the routed netlist
+with the output bank model (``gatesim``, 24 items passed):
 
 ==============================  ====================================
 Figure                          Result
@@ -116,12 +115,11 @@ mutants caught                  29 of 30, and 20 of 20 in control
 
 Release 1.0.1 (run R13) had 30 of 30 mutants with the RTL before the
 fix, whose draw held other mutants. The compact variant's sign-off runs
-(run R15, at commit cbc7153, and run R16 with the spare cells) ran the
-bench, coverage and mutants of the RTL before the fix, and ``gatesim`` on
-their own routed netlists (24 items passed in each), with the figures of
-R13. In R16's netlist the 111 spare flops start at
-random like every other flop and hold that value, since their clocks are
-tied low, and no spare output is read.
+(run R15, and run R16 with the spare cells) ran the bench, coverage and
+mutants of the RTL before the fix, and ``gatesim`` on their own routed
+netlists (24 items passed in each). In R16's netlist the 111 spare flops
+start at random like every other flop and hold that value, since their
+clocks are tied low, and no spare output is read.
 
 Listed misses and weaknesses
 ----------------------------

@@ -6,19 +6,19 @@ lodgepole-base,bench_read_latency_cycles,4
 lodgepole-base,bench_workload_from_ns,1895
 lodgepole-base,bench_workload_to_ns,7670
 lodgepole-base,bench_ws_pass_cycles,289
-lodgepole-base,cell_area_um2,11059.1
+lodgepole-base,cell_area_um2,11074.5
 lodgepole-base,core_area_um2,42493.4
 lodgepole-base,die_area_um2,44318.5
 lodgepole-base,excepted_endpoints,3416
 lodgepole-base,exceptions,13
-lodgepole-base,hold_slack_ns,0.005622
+lodgepole-base,hold_slack_ns,0.005516
 lodgepole-base,max_delays_ns,4.889
 lodgepole-base,period_ns,0.889
-lodgepole-base,power_mw,118.341
-lodgepole-base,setup_slack_ns,0.034344
+lodgepole-base,power_mw,118.344
+lodgepole-base,setup_slack_ns,0.038883
 lodgepole-base,synth_cells,71451
 lodgepole-base,timed_endpoints,70315
-lodgepole-base,wire_length_um,442811
+lodgepole-base,wire_length_um,442321
 lodgepole-compact,bench_bypass_latency_cycles,1
 lodgepole-compact,bench_cycles,7010
 lodgepole-compact,bench_macs_per_cycle_x100,1709
