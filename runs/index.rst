@@ -34,6 +34,6 @@ R18g    8b3504a  global route     +13.9     0          +15.0      0         n/a 
 R18c    8b3504a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r18_release.rst``
 R18     ee53b43  GDS, sign-off    +34.3     0          +5.6       0         0      42,493 core     ``r18_release.rst``
 R19g    3885e6a  global route     +12.5     0          +14.8      0         n/a    42,493 core     ``r19_release.rst``
-R19     3885e6a  GDS, ECO         +39.0     0          +5.5       0         n/a    42,493 core     ``r19_release.rst``
+R19     d94e332  GDS, sign-off    +38.9     0          +5.5       0         0      42,493 core     ``r19_release.rst``
 R20g    3885e6a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r20_compact_build.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -111,5 +111,54 @@ reroute took 101 minutes (30.2 GB at peak).
 Sign-off
 --------
 
-``make views`` and the sign-off runs of this build had not finished when
-this record was written.
+``make views`` wrote the views and passed the view check (worst 0.71 ps
+at SS, on an output slew, and 0.38 ps at FF) and the abstract routing
+check (``r19_view_check.txt``). The views were committed at d94e332 and
+the clone pulled to it before its release run; no commit after 3885e6a
+changes a stage input.
+
+The run with ``--record`` (``r19_signoff.txt``) passed every check but
+``rebuilt``, whose committed views were still R18's when it started::
+
+    SIGNOFF FAIL lodgepole-base (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, record
+
+The run with the release bars at d94e332 gave::
+
+    SIGNOFF PASS lodgepole-base: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``lock`` is not applicable in the clone, which has no locked copy beside
+it; it passes in the project at the same commit.
+
+=====================================  ==========================  ==========================
+Sign-off figure                        R18                         R19
+=====================================  ==========================  ==========================
+setup WNS at SS                        +34.3 ps                    +38.9 ps (``fill_valid``)
+hold WNS at FF                         +5.6 ps                     +5.5 ps
+``clk`` port registers from the mean   37.4 ps (SS)                26.0 ps (SS), limit 44.45
+worst slew                             249 of 320 ps               253 of 320 ps
+cells, cell area                       73,449, 11,059 um2          73,677, 11,074 um2
+routed wire                            442,811 um                  442,321 um
+static IR drop, VSS / VDD              1.83% / 1.48% (estimate)    2.33% / 1.41% (estimate)
+power over the workload                118.3 mW (estimate)         118.3 mW (estimate)
+coverage, lines / branches             99.75% / 99.68%            99.75% / 99.68%
+mutants caught                         29 of 30, 20 of 20          29 of 30, 20 of 20
+=====================================  ==========================  ==========================
+
+The worst VSS drop lies at ``bank_clock_buffer_6_5`` (91.8, 245.7 um),
+among the buffers of output bank O0's clock branch by the north edge:
+seven of the branch's nine BUFx12 stand within about 1 um of each other
+beside the bank's clock pin. It is within the specification's 3%.
+
+The own checks (``make checks`` on the ECO's results) and the floorplan
+check, run in the clone at d94e332 while the release run went on, passed::
+
+    FOUR-STATE PASS
+    SCAN PASS
+    reserved-tracks: PASS 0 of 32709 M7 shapes on a reserved track, 0 within spacing of one (database and GDS)
+    reserved-tracks: PASS 0 of 930 reserved tracks obstructed (abstract)
+    slvt-share: PASS 28.96% SLVT, limit 35%
+    bank-clock-lead: PASS every bank leads by 40 ps or more at FF (least 51.3 ps)
+    Floorplan check: passed
+
+Pictures: ``r19_grt_congestion.png`` (global route congestion) and
+``r19_routed.png`` (the block after the ECO).

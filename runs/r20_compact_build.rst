@@ -5,8 +5,8 @@ Release 1.2 of the compact variant is to carry the read latency fix
 (8b3504a), the spare clusters, the hold margin inside the block and the
 padded bank clock branches of R16. This run is its release build: ``make
 signoff VARIANT=compact CORES=8`` in the clean clone of R18's compact
-trial, at 3885e6a, with ``build/`` linked to its own folder. It is in
-detailed routing, and is not signed off.
+trial, at 3885e6a, with ``build/`` linked to its own folder. It reached
+global route in this session, and is not signed off.
 
 Build
 -----
@@ -26,7 +26,11 @@ started at 02:39, was killed in its second pass at 03:30, so that the
 base variant's ECO could route and the base release could be signed off
 in this session. ``make signoff VARIANT=compact CORES=8`` was started again
 at 03:31 and ran the route stage from global routing, with its detailed
-routing held until the base ECO's reroute ended.
+routing held until the base ECO's reroute ended at 05:23. That second
+detailed routing was 70% through its first pass at 06:02, about two hours
+from its end, and was killed so that the base variant's sign-off runs had
+the machine's memory and cores to themselves. The route stage is
+therefore not done; the next build starts again from global routing.
 
 Figures
 -------
