@@ -160,5 +160,14 @@ check, run in the clone at d94e332 while the release run went on, passed::
     bank-clock-lead: PASS every bank leads by 40 ps or more at FF (least 51.3 ps)
     Floorplan check: passed
 
+``make signoff`` itself exited with an error, as it does whenever one of
+its runs fails, here the run with ``--record`` on ``rebuilt``. The
+layout files of the release (sha256, written by ``make signoff``)::
+
+    5e293503b25adf3eab78a0103e1e0b8fd92fa3457d0b170cbf2bfc4cc396749f  eco/6_final.gds
+    0e56498a4043b5dcbde08b02fa94d930832c12b598a1d930609e5b1ef48490be  eco/6_final.v
+    a33b48a9e5711824ecff119d259f3fb393fa4bd7814b5c578d7b3d6d6fab37b5  eco/6_final.spef
+    d6685bcd8392237d53689bb04800c82daf06cbc3fa0dec87213c2833b100d92b  eco/6_final.def
+
 Pictures: ``r19_grt_congestion.png`` (global route congestion) and
 ``r19_routed.png`` (the block after the ECO).
