@@ -120,8 +120,8 @@ Known weak points:
   repairs (R18, R19); why was not traced.
 - Global route estimates clock wires at the platform's layer
   capacitance, reads the output banks about 20 ps earlier than they
-  extract, and adds hold buffers to their read registers for that: 2,511
-  against R18's 2,286 in the base variant. The factor of 0.6 comes from
+  extract, and repairs hold against that estimate: 2,511 hold buffers
+  against R18's 2,286 in the base variant, where they went not traced. The factor of 0.6 comes from
   the compact variant's trunk wires (R15); R18's base trunk wires extract
   at 0.75 of M5's capacitance per routed micron, coupling included (R19).
 - The base variant's worst static drop, 2.33% on VSS (estimate, limit
