@@ -55,8 +55,9 @@ output bank O1                 58.5            68.1            85.5            6
 
 R18's routed leads were 45.5 (O0) and 36.5 ps (O1) on the block before
 its ECO. Global route estimates the clock wires at the platform's layer
-figures and so reads the output banks 20 ps earlier than they extract;
-it repaired hold for that, with 2,511 hold buffers against R18's 2,286.
+figures and so reads the output banks 20 ps earlier than they extract.
+It ended with 2,511 hold buffers against R18's 2,286; where the added
+ones went was not traced.
 
 Build
 -----
