@@ -6,11 +6,12 @@ variant of 178.416 x 248.400 um (44,319 um2, release 1.0.2, run R19) and
 the compact variant of 152.496 x 211.680 um (32,280 um2). Release 1.0.2's
 ``make signoff`` wrote the hand-off views below into its build and read
 them back, and its release run held the committed copies in ``views/`` to
-them. The compact variant's released views are release 1.1's (run R15,
-at commit b0b6aa8); ``views/compact/`` holds those of a development build
-of release 1.2 (run R16), and both have the RTL before the read latency
-fix of 1.0.2. Every figure in these notes comes from R19 unless it names
-the compact variant.
+them. ``views/compact/`` holds the views of release 1.2's build (run R20),
+written and read back the same way; that build is not signed off, since
+nine clock pins exceed sign-off's clock slew limit at TT. The released
+compact views are release 1.1's (run R15, at commit b0b6aa8), which have
+the RTL before the read latency fix. Every figure in these notes comes
+from R19 for the base variant and from R20 for the compact variant.
 
 Variants
 --------
@@ -19,7 +20,7 @@ The block comes in two variants of the same design, RTL, constraints and
 bench. Each has its own views, and the NPU instantiates one of them:
 
 ==========================  ==================================  ==================================
-                            ``base`` (release 1.0.2, R19)       ``compact`` (1.2, build R16)
+                            ``base`` (release 1.0.2, R19)       ``compact`` (1.2, build R20)  
 ==========================  ==================================  ==================================
 die                         178.416 x 248.400 um, 44,319 um2    152.496 x 211.680 um, 32,280 um2
 committed views             ``views/``                          ``views/compact/``
@@ -170,8 +171,8 @@ since the IR drop (2.33% on VSS and 1.41% on VDD, an estimate because the
 SRAMs' power comes from their typical views) was computed with every
 strap fed. The worst point on VSS is at the clock branch buffers of
 output bank O0 by the north edge. The compact variant
-has 43 VDD and 43 VSS straps, and its drop is 1.67% (VDD) and 1.39% (VSS)
-with every strap fed (R16, estimate).
+has 43 VDD and 43 VSS straps, and its worst drop is 1.95% with every strap
+fed (R20, estimate).
 
 Reserved M7 tracks
 ------------------
@@ -210,14 +211,14 @@ Clock         SS, earliest / latest sink     FF, earliest / latest sink
 ``ring_clk``  211 / 235 (224 / 248 at 80)    130 / 144 (136 / 153 at 80)
 ============  =============================  =============================
 
-The compact variant's models (``views/compact``, from R16's build) carry
+The compact variant's models (``views/compact``, from R20's build) carry
 these latencies:
 
 ============  =============================  =============================
 Clock         SS, earliest / latest sink     FF, earliest / latest sink
 ============  =============================  =============================
-``clk``       221 / 390 (230 / 398 at 80)    143 / 247 (148 / 252 at 80)
-``ring_clk``  207 / 243 (222 / 257 at 80)    127 / 148 (135 / 157 at 80)
+``clk``       221 / 390 (230 / 399 at 80)    140 / 245 (145 / 250 at 80)
+``ring_clk``  205 / 238 (220 / 257 at 80)    125 / 147 (133 / 156 at 80)
 ============  =============================  =============================
 
 Release 1.1's compact models (b0b6aa8) had 219 / 387 and 141 / 243 ps for
@@ -225,7 +226,7 @@ Release 1.1's compact models (b0b6aa8) had 219 / 387 and 141 / 243 ps for
 
 The registers behind the ports are within 26.0 ps of their mean arrival
 at SS (356 ps for ``clk``, 274 ps for ``ring_clk``); in the compact
-variant within 25.2 ps at SS (means 372 ps and 274 ps), by sign-off (R16).
+variant within 38.8 ps at SS (means 366 ps and 267 ps), by sign-off (R20).
 The port budgets below
 are the time each signal may take outside the block, counted from that
 mean, with no minimum delay. ``scan_en`` is held low in the functional mode.
@@ -274,6 +275,6 @@ logic two or three cycles of its own clock later.
 Hold inside the block is met with 5.5 ps at FF in the base variant. The
 compact variant keeps at least 8 ps at FF inside the block from release
 1.2 on, a goal of its sign-off, because flat timing at the NPU level can
-read a block's internal hold 4 to 6 ps worse than the block alone; R16's
-build keeps 10.7 ps (release 1.1: 3.5 ps). The NPU's flat run should still
+read a block's internal hold 4 to 6 ps worse than the block alone; R20's
+build keeps 10.4 ps (release 1.1: 3.5 ps). The NPU's flat run should still
 check the block's internal hold paths.

@@ -35,5 +35,6 @@ R18c    8b3504a  global route     +9.9      0          +14.4      0         n/a 
 R18     ee53b43  GDS, sign-off    +34.3     0          +5.6       0         0      42,493 core     ``r18_release.rst``
 R19g    3885e6a  global route     +12.5     0          +14.8      0         n/a    42,493 core     ``r19_release.rst``
 R19     d94e332  GDS, sign-off    +38.9     0          +5.5       0         0      42,493 core     ``r19_release.rst``
-R20g    3885e6a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r20_compact_build.rst``
+R20g    3885e6a  global route     +9.9      0          +14.4      0         n/a    30,726 core     ``r20_release.rst``
+R20     ecb6b72  GDS, sign-off    +30.2     0          +10.4      0         0      30,726 core     ``r20_release.rst``
 ======  =======  ===============  ========  =========  =========  ========  =====  ==============  ===================================

@@ -12,8 +12,9 @@ flat ASAP7 hard macro for a core clock of 1.125 GHz (889 ps at SS, 0.63 V,
 ![Routed base block: operand banks along the south edge, output banks along the north edge, the array and the drain path between them](runs/r19_routed.png)
 
 The base block of release 1.0.2, 178.4 x 248.4 um, routed (run R19). The
-compact block, 152.5 x 211.7 um, with its 111 spare clusters marked, is
-`runs/r16_routed_spares.png` (run R16, before the read latency fix).
+compact block of release 1.2's build, 152.5 x 211.7 um, with its 111
+spare clusters marked, is `runs/r20_routed_spares.png` (run R20, not
+signed off).
 
 ## Variants and releases
 
@@ -24,17 +25,17 @@ settings, build folder, committed views and sign-off name.
 | Variant | Release | Commit | Run | Die | Views |
 | --- | --- | --- | --- | --- | --- |
 | `base` | 1.0.2 | d94e332 (stages from the clock tree on built at 3885e6a) | R19 | 178.416 x 248.400 um, 44,319 um2 | `views/` |
-| `compact` | 1.2, not built | | | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` holds R16's, before the fix |
+| `compact` | 1.2, built, not signed off | stages from the clock tree on built at 3885e6a | R20 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` holds R20's (ecb6b72) |
 | `base` | 1.0.1 | dbdffd2 | R13 | 178.416 x 248.400 um, 44,319 um2 | `views/` at dbdffd2 |
 | `compact` | 1.1 | b0b6aa8 | R15 | 152.496 x 211.680 um, 32,280 um2 | `views/compact/` at b0b6aa8 |
 
-Releases 1.0.1 and 1.1 have a defect that 1.0.2 does not: status byte 3
-reads 1 instead of 4 after an OS pass taken right after a pass of one
-vector (fixed in the latency monitor at 8b3504a). Release 1.1 is the
-released compact variant. Release 1.2 adds the fix, 111 spare cell
-clusters (specification, "Spare cells") and at least 8 ps of hold inside
-the block at FF; its flow is in place, but its release build has not been
-run to the end (Status).
+Releases 1.0.1 and 1.1 have a defect that 1.0.2 and 1.2 do not: status
+byte 3 reads 1 instead of 4 after an OS pass taken right after a pass of
+one vector (fixed in the latency monitor at 8b3504a). Release 1.2 also
+adds 111 spare cell clusters (specification, "Spare cells") and at least
+8 ps of hold inside the block at FF. Its release build fails sign-off's
+clock slew limit at TT (Status), so release 1.1 stays the released compact
+variant.
 
 `make signoff` builds the base variant and `make signoff VARIANT=compact`
 the compact one; an earlier release is rebuilt by checking out its
@@ -47,7 +48,8 @@ compact cores give back about 193,000 um2 of the NPU.
 ## Targets and results
 
 Every figure comes from the release build and the sign-off runs named in
-its column; the compact release 1.1 has the status byte 3 defect. The SRAMs have typical timing views only, so every figure
+its column; the compact release 1.1 has the status byte 3 defect, and
+R20's figures for 1.2 are in its record. The SRAMs have typical timing views only, so every figure
 that rests on them is an estimate and is marked so.
 
 | Target | Specification | base, 1.0.2 (R19) | compact, 1.1 (R15) | Source |
@@ -90,29 +92,43 @@ clock tree stage and every stage after it ran at 3885e6a. Its sign-off run
 with `--record` failed only `rebuilt`, since the committed views were
 still R18's; with this build's views committed (d94e332), its run with the
 release bars gave `SIGNOFF PASS lodgepole-base: 30 passed; not applicable: lock, frozen, antenna, levels`, and the own checks and the floorplan check
-passed (record `runs/r19_release.rst`). `signoff/pending` holds no row.
-The `signoff` command is needed to judge the block, and only its SIGNOFF
-PASS counts as sign-off.
+passed (record `runs/r19_release.rst`).
 
-Release 1.2 of the compact variant has not been built. Its release build
-at 3885e6a reached global route with no overflow, +9.9 ps of setup at SS
-and +14.4 ps of hold at FF (run R20); its detailed routing was stopped so
-that the base variant's ECO and sign-off could use the machine, which
-holds one detailed router at a time. Release 1.1 (b0b6aa8, run R15) stays
-the released compact variant. `views/compact/` holds the views of a
-development build of release 1.2 (run R16), and R16's and R17's figures
-are of the RTL before the fix.
+Release 1.2 of the compact variant is built but not signed off (run
+R20). `make signoff VARIANT=compact CORES=8` in a clean clone built it,
+with synthesis, floorplan and placement from the same clone's trial
+build at 8b3504a (equal stage keys) and every stage from the clock tree
+on at 3885e6a. Its run with the release bars, with this build's views
+committed (ecb6b72), gave `SIGNOFF FAIL lodgepole-compact (not signed
+off): 29 passed; failed: clocks`: nine clock pins exceed the 60 ps clock
+slew limit at TT, the worst 66.0 ps, all on read registers of operand
+banks I0 (six, 61.9 to 63.0 ps) and I4 (three, 64.7 to 66.0 ps). Setup
+(+30.2 ps at SS), hold (+10.4 ps at FF), the `clk` port registers (38.8
+ps of their mean at SS, limit 44.45), `rebuilt`, `faults` and `record`
+passed, and so did the own checks: the least bank clock lead is 55.9 ps
+at FF (output bank O0), and the spares reach at most 19.47 um. Why those
+two clock leaves are slow was not traced; the base variant's worst clock
+pin at TT is 29.5 ps (R19). Release 1.1 (b0b6aa8, run R15) stays the
+released compact variant. The record is `runs/r20_release.rst`.
+
+`signoff/pending` holds no row. The `signoff` command is needed to judge
+the block, and only its SIGNOFF PASS counts as sign-off.
 
 RTL freeze was declared at commit ca3216d. The RTL has changed once
 since, in the latency monitor at 8b3504a.
 
 Known weak points:
 
-- The compact variant has not been built with the read latency fix.
+- Release 1.2 of the compact variant is not signed off: nine clock pins
+  of operand banks I0 and I4's read registers exceed 60 ps of slew at TT
+  (R20). The tree step estimates every clock wire at 0.6 of M5's
+  capacitance once the tree is built, while leaf wires extract at about
+  0.9 of it (R16, R19); whether that lets the tree step leave these two
+  leaves too slow was not checked.
 - The binding paths are port paths: `fill_valid -> fill_port/ready` binds
   the base variant at +38.9 ps at SS, with the `clk` port registers within
   26.0 ps of their mean (R19); compact 1.1 binds on `drain_ready` at +22.2
-  ps (R14).
+  ps (R14), and R20's compact build on `drain_ready` at +30.2 ps.
 - Hold inside the base block is met with 5.5 ps at FF, at
   `drain/delay_line[6].stage[12]`. Flat timing at the NPU level can read a
   block's internal hold 4 to 6 ps worse. The drain delay line's lane 6
