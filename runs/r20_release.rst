@@ -94,11 +94,26 @@ The nine are read registers of operand bank I4 (``read_register[14]``,
 ``[26]``, ``[38]``: 64.7 to 66.0 ps) and of operand bank I0 (``[12]``,
 ``[13]``, ``[17]``, ``[18]``, ``[26]``, ``[33]``: 61.9 to 63.0 ps). The
 base variant's worst clock pin at TT is 29.5 ps (R19), and R16 passed the
-same check. The leaves' drivers, loads and wires were not read, so the
-cause is not traced. The tree step estimates every clock wire at 0.6 of
-M5's capacitance once the tree is built, while leaf wires extract at
-about 0.9 of it (R16, R19); whether that leaves these two leaves slow is
-the first thing to read.
+same check. Both leaves were read on the ECO's database with its SPEF at
+SS, in an OpenROAD session outside the project:
+
+- Operand bank I4's read clock leaf
+  (``clknet_3_0__leaf_operand_banks/g_bank[4].read_clk``), a ``BUFx12`` at
+  (125, 42) um, drives one load inverter and seven read registers in two
+  groups 44 um apart: four at x = 125 um, and ``[14]``, ``[26]`` and
+  ``[38]`` at x = 81 um, y = 8 to 19 um. Its wire is 15.9 fF; the far
+  registers see 71.9 ps at SS.
+- Operand bank I0's read clock leaf
+  (``clknet_3_3_0_operand_banks/g_bank[0].read_clk``), a ``BUFx12`` at
+  (64, 57) um, drives thirteen read registers 36 to 52 um south of it
+  (y = 5 to 21 um). Its wire is 11.7 fF; the farthest see 66.8 ps at SS.
+- For comparison, operand bank I2's read clock leaf has 1.5 fF of wire
+  and 17.1 ps at its registers.
+
+So the two leaves are long nets from a buffer placed far from some or all
+of its registers, not overloaded drivers. Why the tree put those buffers
+there, and whether the tree step's clock wire estimate (0.6 of M5's
+capacitance) let its repair pass them, was not traced.
 
 =====================================  ==========================  ==========================
 Sign-off figure                        R16 (before the fix)        R20
@@ -125,9 +140,11 @@ limit 20 um). ``make signoff`` took 325 minutes from global route.
 Not done
 --------
 
-Release 1.2 is not signed off. The next step is to read the two clock
-leaves of operand banks I0 and I4 on this build, mend the cause in the
-flow, and rebuild from the stage that it changes.
+Release 1.2 is not signed off. The next step is to find why the tree
+placed the two leaf buffers away from their registers and why its repair
+left them, mend that in the flow (the tree step, or a clock slew repair
+in the ECO judged against sign-off's 60 ps at TT), and rebuild from the
+stage that it changes.
 
 Pictures: ``r20_grt_congestion.png`` (global route congestion) and
 ``r20_routed_spares.png`` (the ECO's routed block, spare clusters

@@ -106,9 +106,10 @@ banks I0 (six, 61.9 to 63.0 ps) and I4 (three, 64.7 to 66.0 ps). Setup
 (+30.2 ps at SS), hold (+10.4 ps at FF), the `clk` port registers (38.8
 ps of their mean at SS, limit 44.45), `rebuilt`, `faults` and `record`
 passed, and so did the own checks: the least bank clock lead is 55.9 ps
-at FF (output bank O0), and the spares reach at most 19.47 um. Why those
-two clock leaves are slow was not traced; the base variant's worst clock
-pin at TT is 29.5 ps (R19). Release 1.1 (b0b6aa8, run R15) stays the
+at FF (output bank O0), and the spares reach at most 19.47 um. The two
+leaves' buffers stand 36 to 52 um from some or all of their registers;
+why was not traced. The base variant's worst clock pin at TT is 29.5 ps
+(R19). Release 1.1 (b0b6aa8, run R15) stays the
 released compact variant. The record is `runs/r20_release.rst`.
 
 `signoff/pending` holds no row. The `signoff` command is needed to judge
@@ -121,10 +122,9 @@ Known weak points:
 
 - Release 1.2 of the compact variant is not signed off: nine clock pins
   of operand banks I0 and I4's read registers exceed 60 ps of slew at TT
-  (R20). The tree step estimates every clock wire at 0.6 of M5's
-  capacitance once the tree is built, while leaf wires extract at about
-  0.9 of it (R16, R19); whether that lets the tree step leave these two
-  leaves too slow was not checked.
+  (R20). Each of the two leaves is a `BUFx12` 36 to 52 um from some or
+  all of its registers (11.7 and 15.9 fF of wire); why the tree placed
+  and left them so was not traced.
 - The binding paths are port paths: `fill_valid -> fill_port/ready` binds
   the base variant at +38.9 ps at SS, with the `clk` port registers within
   26.0 ps of their mean (R19); compact 1.1 binds on `drain_ready` at +22.2
