@@ -43,6 +43,11 @@ workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
+# A WS chain of 214 kernel rows, the only case that sets bits 7, 6 and 4 of nfy - 1
+[[extra_bench]]
+top = "long_kernel_tb"
+files = ["tests/long_kernel_tb.sv"]
+
 # Scan chains
 [[inserted]]
 hold = { scan_en = 0 }

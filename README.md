@@ -165,6 +165,11 @@ Known weak points:
   with part of the array in the north-west strip and 6.5% more wire.
 - The operand banks' enables are not checked by the bench. The testbench's
   listed misses are in `doc/verification.rst`.
+- Chains of more than 33 kernel rows run only in a second testbench
+  (`tests/long_kernel_tb.sv`, 214 rows), which sign-off runs in its
+  coverage and mutants checks but not in the bench and gate-level checks or
+  at a release. Some high bits of nx - 1, nfx - 1 and ng - 1 are set by no
+  case.
 - CI builds and checks the base variant only; the compact variant's
   placement is checked by its release build, and `make spare-cells` runs
   only in the compact variant's checks.
